@@ -1,0 +1,344 @@
+Manama-EQ specification
+=======================
+
+Manama-EQ equalizes the upstream bursts of one 50G PON OLT port. Each cycle it
+takes one ADC word of 24 samples of 6 bits and returns 24 soft decisions of
+5 bits, in 25G mode on ``rx_fast`` (1036.8 MHz) and in 12.5G mode on
+``rx_slow`` (518.4 MHz). The block has two levels in ASAP7. The partition
+``eq_slice`` equalizes six symbols and is hardened once and placed four times.
+The top level ``manama_eq`` holds the sample window, the LMS engine, the burst
+sequencer, the coefficient store with two ``fakeram_256x128`` macros, the
+AHB-Lite slave and the output register. Ports and registers are listed in
+the interface description, and the floorplan and clocking in the
+implementation description.
+
+Every rule below holds in both rates. The two modes differ only in the clock
+that reaches the registers, so the behaviour is defined in cycles of the
+selected rx clock. Cycle numbers count port cycles: a value driven on an
+input in cycle *c* is sampled by the first register at the end of cycle *c*,
+and a registered output changes at the start of a cycle.
+
+Sizing
+------
+
+``LINEAR_TAPS`` (L) in ``eq_pkg`` sets the size and is allowed from 3 to 7.
+All widths follow from it.
+
+========================  ==============================  =================
+quantity                  rule                            value at L = 5
+========================  ==============================  =================
+pre-cursor taps           (L - 1) / 2                     2
+post-cursor taps          L / 2                           2
+coefficients per ONU      L + 5                           10
+coefficient width         min(12, floor(128 / (L + 5)))   12
+look-back samples         max(3, post-cursor taps)        3
+look-ahead samples        max(1, pre-cursor taps)         2
+slice window              6 + look-back + look-ahead      11 samples, 66 bits
+extended word             24 + look-back + look-ahead     29 samples
+equalizer sum y           13 + coefficient width + 1      26 bits, signed
+gradient bus of a slice   9 L + 3 x 16 + 2 x 10           113 bits
+========================  ==============================  =================
+
+An even tap count puts the extra tap on the post-cursor side.
+
+Samples and kernel
+------------------
+
+Samples are 6-bit two's complement, x in [-32, 31]. Symbol 0 of a word is the
+earliest, so sample *s* of the stream is symbol ``s mod 24`` of word
+``floor(s / 24)``. For output symbol *n* the equalizer forms
+
+.. code-block:: text
+
+   y(n) = sum_{k=-PRE..POST} h1(k) x(n-k)
+        + sum_{k=-1..1}      h2(k) p(n-k)
+        + g0 |x(n) + x(n-1)| + g1 |x(n+1) + x(n-1)|
+
+   p(m) = x(m) (x(m) + x(m-1) + x(m-2))
+
+which is the neighbor-grouped Volterra form with absolute-value terms of *A
+Low Complexity Nonlinear Equalizer for IMDD Optical System*, section 1. The
+neighbour sum takes 8 bits, ``p(m)`` 13 bits (at most 3,072 in magnitude) and
+each absolute value 7 bits (0 to 64). Every product and sum is exact, and y
+is held in ``Y_W`` bits without overflow.
+
+Coefficients are signed integers of the coefficient width and are numbered in
+one order everywhere (coefficient bus, store row, gradient bus):
+
+=====================  =========================================
+index                  term
+=====================  =========================================
+0 to L-1               h1(k) with k = index - PRE, so index 0 is x(n+PRE)
+L, L+1, L+2            h2(-1), h2(0), h2(1), on p(n+1), p(n), p(n-1)
+L+3                    g0, on abs(x(n) + x(n-1))
+L+4                    g1, on abs(x(n+1) + x(n-1))
+=====================  =========================================
+
+Coefficient *i* sits at bits ``[W i + W - 1 : W i]`` of a bus or row, with W
+the coefficient width. Row bits above ``(L + 5) W`` are reserved. The term
+that a coefficient multiplies is its regressor (the sample, ``p(m)`` or the
+absolute value).
+
+Slicer
+------
+
+The soft value is ``sat5(floor(y / 2^shift))``, where *shift* is
+``SOFT_CFG.shift`` (0 to 31) and ``sat5`` clamps to [-16, 15]. The floor is an
+arithmetic right shift, so the sign bit of the soft value equals the sign of
+y and is the hard decision (1 for a negative y). A value of y = -1 gives -1 at
+every shift, and y = 0 gives 0.
+
+Datapath pipeline
+-----------------
+
+Word *c* of the stream is on ``adc_sample`` in cycle *c*. The registers it
+passes are:
+
+======  ======  =========  ===============================================
+stage   level   loaded at  contents
+                end of
+======  ======  =========  ===============================================
+T1      top     c          ADC word and burst strobe
+T2a     top     c + 1      word *c*, while T1 takes word *c* + 1
+T2      top     c + 2      extended word: look-back samples of word *c* - 1,
+                           word *c*, look-ahead samples of word *c* + 1
+S1      slice   c + 3      window (slice port register)
+S2      slice   c + 4      neighbour sums, pair sums, absolute values
+S3      slice   c + 5      ``p(m)`` and the linear products
+S4      slice   c + 6      grouped and absolute-value products
+S5      slice   c + 7      carry-save sum of the terms, training symbol
+S6      slice   c + 8      y, soft value, error sign (slice port register)
+T3      top     c + 9      ``ldpc_soft``, ``ldpc_valid``
+======  ======  =========  ===============================================
+
+So the soft values of word *c* are on ``ldpc_soft`` in cycle *c* + 10, the
+latency at the ports is 10 cycles, and two of the 12 allowed are spare.
+Throughput is one word, 24 symbols, every cycle in both rates.
+
+The window of slice *k* holds stream samples ``24c + 6k - LOOK_BACK`` to
+``24c + 6k + 5 + LOOK_AHEAD``, earliest in the low bits. It takes the
+neighbouring port words whatever ``adc_burst`` was when they came, so T1, T2a
+and T2 load every cycle.
+
+A word is valid when ``adc_burst`` was high in its cycle and the rx domain
+accepted it (see Resets). ``ldpc_valid`` in cycle *c* + 10 is the validity of
+word *c*, and ``ldpc_soft`` is zero in every cycle in which ``ldpc_valid`` is
+low, including the cycles after any reset.
+
+Coefficient sets
+----------------
+
+The top keeps the active set in ten accumulators (E4) of 24 bits. The
+coefficient of an accumulator is its top W bits, ``acc[23:24-W]``. Word *c*
+is equalized with the coefficients that the accumulators hold in cycle
+*c* + 3, for every term. Loading a set writes ``{coefficient, zeros}`` into
+each accumulator.
+
+Training loop
+-------------
+
+During the preamble of an announced burst the top sends each slice the
+expected NRZ symbol of each position. A slice forms ``e = y - A d`` at S6,
+with d = +1 for a training bit of 1 and -1 for 0, and A the target amplitude
+``TRAIN_CFG.target``. The error sign s is -1 when e < 0 and +1 otherwise. For
+each coefficient the slice sums ``s phi`` over its six symbols, where phi is
+that coefficient's regressor for the symbol. The top adds the four slices'
+sums (G) and updates every accumulator in the same cycle:
+
+.. code-block:: text
+
+   acc = sat24(acc - (G >> mu))
+
+where ``>>`` is an arithmetic shift (a floor), ``sat24`` clamps to
+[-2^23, 2^23 - 1], and mu is ``TRAIN_CFG.mu_linear``, ``mu_group`` or
+``mu_abs`` for the coefficient's class. The minus sign makes the update
+descend the error, as in the sign-error form of the adaptation rule of
+*Volterra Series ADC Nonlinearity Calibration*, section 2.2.
+
+============  ======  =========  =========================================
+loop stage    level   loaded at  contents
+                      end of
+============  ======  =========  =========================================
+E0            slice   c + 8      error sign (S6)
+E1            slice   c + 9      gradient sums of six symbols (port register)
+E2            top     c + 10     gradient input, one copy a slice
+E3            top     c + 11     sum of four slices
+E4            top     c + 12     accumulate and saturate
+E5            top     c + 3      coefficient broadcast, one copy a slice
+E6            slice   c + 4      coefficient input (port register)
+============  ======  =========  =========================================
+
+The gradient of word *c* therefore changes the accumulators at the end of
+cycle *c* + 12, 12 cycles after the word was captured, and the error reaches
+its coefficient in 4 cycles. Word *c* + 10 is the first that sees the update.
+Within one burst, counting the first word as word 0 and with *P* preamble
+words, word *i* is equalized with the updates of preamble words 0 to
+``min(P - 1, i - 10)``. Payload words *P* to *P* + 8 therefore miss some of
+the last updates, and word *P* + 9 and every later one see the whole trained
+set.
+
+The training symbols come from a PRBS15 (x^15 + x^14 + 1) that restarts from
+``PRBS_SEED`` at each first word. Its state steps once for each symbol, in
+symbol order, and the training bit of a symbol is the bit that the step
+shifts in: for state ``r[14:0]``, the new bit is ``r[14] ^ r[13]`` and the
+next state is ``{r[13:0], new bit}``. Preamble word *i* uses the 24 bits of
+steps ``24 i + 1`` to ``24 i + 24``.
+
+Bursts
+------
+
+The MAC announces a burst with ``mac_burst_start`` high for one cycle, with
+``mac_onu_id`` and ``mac_preamble_len`` (in words) valid in that cycle. The
+protocol puts the announcement of burst *n* + 1 after the first word of burst
+*n* and at least 16 cycles before its own first word, so at most one
+announcement is pending.
+
+A first word is a valid word in cycle *q* whose previous cycle *q* - 1 was
+accepted (see Resets) with ``adc_burst`` low. So after any rx reset
+``adc_burst`` must be seen low before a first word counts, and a burst in
+progress when the reset ends starts no training until it falls. A burst ends
+with the first cycle *e* after its first word in which ``adc_burst`` is
+low.
+
+At a first word *f*:
+
+* With an announcement pending, the burst takes its ONU and preamble length
+  and consumes the announcement. Its stored set (the shadow set) becomes the
+  active set for word *f*. Preamble words *f* to *f* + *P* - 1 train.
+* With none pending, the burst is unannounced. It is equalized with the set
+  left active, is not trained and is not written back, and
+  ``EVENTS.unannounced`` counts it.
+
+A second announcement while one is pending replaces it, and
+``EVENTS.replaced`` is set.
+
+Training ends at the freeze. Normally the freeze follows the update of the
+last preamble word, at the end of cycle *f* + *P* + 11. If the burst ends
+first, in a cycle *e* <= *f* + *P* + 10, the freeze is at once and every
+gradient in flight is dropped: no update is made at the end of cycle *e* + 1
+or later. In both cases the gradient of word *w* is applied only if *w* is a
+preamble word and ``w + 12 <= e`` for the end *e* of its burst. A burst of
+*P* + 11 words or more thus trains on its whole preamble. A preamble length
+of 0 trains nothing and writes nothing back. Valid words after the freeze,
+and the words of unannounced bursts, are equalized but never train.
+
+At the freeze the trained coefficients are written back to the ONU's store
+row, with zeros in the reserved bits. If the pending announcement is for the
+ONU in training, its shadow set is refreshed from the frozen set at the
+freeze, since its row was read before the write-back. The next first word
+always comes after the freeze, because a burst is at least one word long and
+its end precedes the next first word.
+
+An announcement less than 16 cycles before its first word is outside the
+protocol. That burst is then either treated as announced or as unannounced.
+
+Coefficient store
+-----------------
+
+The store holds 512 rows of 128 bits, one per ONU, in two ``fakeram_256x128``
+macros selected by the top bit of the ONU. The wrapper ``eq_coef_sram``
+registers the read data in the cycle after each read. The store serves, in
+order of priority: the write-back of a frozen set, the read of a shadow set
+for a new announcement, and AHB row accesses.
+
+The AHB side sees 512 rows of four 32-bit words, with word 0 holding row bits
+31:0. Writes to words 0 to 2 are staged on the hclk side, and the write of
+word 3 commits the whole row (the staged words and word 3). A read of word 0
+takes a snapshot of the row and returns its bits 31:0. Reads of words 1 to 3
+return the snapshot of the last read of word 0, whatever row they address,
+so a read never mixes two versions of a coefficient.
+
+A commit to the row of an ONU whose announcement is pending, or whose burst is
+in training, is overwritten by that burst's write-back when the burst trains.
+If the commit reaches the store before the announcement's shadow read, the
+burst starts from the committed set. If it comes after, the burst starts
+from the old row and its write-back replaces the commit. The AHB response is
+OKAY in both cases.
+
+Clocks and modes
+----------------
+
+=========  ======================================  ==========  ==========================
+clock      source                                  period      modes
+=========  ======================================  ==========  ==========================
+rx_fast    port, receive PLL                       0.9645 ns   func_25g
+rx_slow    port, the same PLL divided outside      1.929 ns    func_12g5
+hclk       port, fabric                            2.5 ns      func_25g, func_12g5
+scan_clk   port, tester                            10 ns       shift
+=========  ======================================  ==========  ==========================
+
+The top and each slice have their own ``eq_clock_mux``. Its glitch-free mux
+selects ``rx_fast`` when ``rate_sel`` is 0 and ``rx_slow`` when it is 1, and a
+test mux after it selects ``scan_clk`` while ``test_mode`` is high. The mux
+brings ``rate_sel`` into each leg through a two-flop synchronizer on that
+leg's clock. A leg's enable changes only on the falling edge of that leg's
+clock and only while the other leg's enable, synchronized into it, is low. So
+every output phase is a whole phase of one input clock. The enables have no
+reset and keep following ``rate_sel`` while any reset is asserted, so a reset
+alone never changes the leg. ``rate_ack`` is 1 while the rx_slow leg is
+enabled. The hclk domain has a test mux of its own.
+
+The rate is set by the register ``RATE``, which drives ``rate_sel`` of the top
+and all four slices. Software stops traffic (no burst, no announcement)
+before it writes ``RATE``, and waits until all five acknowledge bits in
+``STATUS`` show the new rate. A switch completes within 64 rx_slow cycles, and
+no mux output has a high or low phase shorter than 450 ps during it.
+
+Resets
+------
+
+============  ============================  ==========================================
+reset         domain                        effect alone
+============  ============================  ==========================================
+rx_rst_n      rx logic, top and slices      clears the pipelines' valid bits, the
+                                            sequencer, the pending announcement, the
+                                            active and shadow sets and the events.
+                                            Keeps RATE, the mux legs, the applied
+                                            configuration and the store contents.
+hresetn       AHB slave and its registers   the rx domain runs on with its applied
+                                            configuration, and RATE is kept
+both          whole block                   power-up: as both, and RATE returns to 25G
+============  ============================  ==========================================
+
+Each level takes ``rx_rst_n`` through its own two-flop synchronizer (the
+wrapper ``eq_reset_sync``) on its muxed clock, and the hclk side takes
+``hresetn`` through one on hclk. Control registers have a synchronous reset
+and datapath registers have none. In test mode the synchronizers are
+bypassed.
+
+A transfer on an rx port in cycle *q* (an ADC word or an announcement) is
+accepted when ``rx_rst_n`` was high in cycles *q* - 2 and *q* - 1. If
+``rx_rst_n`` rises in cycle *r*, the first cycle whose transfer is accepted is
+*r* + 2. Likewise an AHB transfer whose address phase is in hclk cycle *q* is
+accepted when ``hresetn`` was high in cycle *q* - 2, so the first one after
+``hresetn`` rises in cycle *r* is in cycle *r* + 2. While the AHB slave is in
+reset it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
+
+During an rx reset ``ldpc_valid`` is low and ``ldpc_soft`` is zero from cycle
+*q* + 3 on, for ``rx_rst_n`` low in cycle *q*, and words in the pipeline are
+lost. Accesses that need the rx domain (see the interface description) end
+with an ERROR response while the rx domain is in reset.
+
+``RATE``, and the hclk side of each hclk-to-rx handshake (the request and the
+held data), take only the power-up reset. A transfer in flight when
+``hresetn`` is asserted alone therefore completes in the rx domain with its
+own data, and the rx configuration ends either exactly old or exactly new.
+The power-up reset is ``hresetn`` and ``rx_rst_n`` low together, as seen on
+hclk.
+
+Crossings
+---------
+
+======================================  ===========================================
+crossing                                scheme
+======================================  ===========================================
+rx_rst_n into each level's rx domain    two-flop reset synchronizer
+hresetn, rx_rst_n into hclk             two-flop synchronizers
+configuration and store requests        request and acknowledge through two-flop
+                                        synchronizers, data held by the sender
+STATUS bits into hclk                   two-flop synchronizers of levels
+rate_sel into each mux leg              two-flop synchronizer per leg
+======================================  ===========================================
+
+All synchronizers use the wrapper ``eq_sync``. No multi-bit value crosses
+without a handshake.
