@@ -51,8 +51,8 @@ interface       25G                  12.5G               shift
 ADC input       340 ps               675 ps              5 ns
 MAC input       480 ps               965 ps              5 ns
 LDPC output     435 ps               870 ps              5 ns
-AHB-Lite        1.25 ns in and out on hclk, both rates   5 ns
-scan            not used                                 5 ns in and out
+AHB-Lite        1.25 ns on hclk      1.25 ns on hclk     5 ns
+scan            not used             not used            5 ns in and out
 ==============  ===================  ==================  ======================
 
 Slice ports
@@ -136,8 +136,9 @@ address     register     access  fields
                                  [8] rx domain in reset, [9] rx request in flight
 0x000C      EVENTS       rx      read: [7:0] unannounced bursts (saturates at 255),
                                  [8] announcement replaced, [9] training active,
-                                 [10] announcement pending. Write: clears [8:0]
-0x0010      TRAIN_CFG    rx      [15:0] target A, [19:16] mu_linear, [23:20] mu_group,
+                                 [10] announcement pending. A write of any value
+                                 clears [8:0]
+0x0010      TRAIN_CFG    rx      [15:0] target A (unsigned), [19:16] mu_linear, [23:20] mu_group,
                                  [27:24] mu_abs
 0x0014      SOFT_CFG     rx      [4:0] slicer shift
 0x0018      PRBS_SEED    rx      [14:0] PRBS15 seed

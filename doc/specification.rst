@@ -223,11 +223,17 @@ of 0 trains nothing and writes nothing back. Valid words after the freeze,
 and the words of unannounced bursts, are equalized but never train.
 
 At the freeze the trained coefficients are written back to the ONU's store
-row, with zeros in the reserved bits. If the pending announcement is for the
+row, with zeros in the reserved bits. The write-back reaches the store before
+the shadow read of any announcement accepted after the freeze. If the pending announcement is for the
 ONU in training, its shadow set is refreshed from the frozen set at the
 freeze, since its row was read before the write-back. The next first word
 always comes after the freeze, because a burst is at least one word long and
 its end precedes the next first word.
+
+``EVENTS.training`` is high from the first word of an announced burst with
+a preamble until its freeze. An rx reset ends a burst and its training
+without a freeze or write-back, and drops any store access that is waiting.
+A cycle that is not accepted does not end a burst.
 
 An announcement less than 16 cycles before its first word is outside the
 protocol. That burst is then either treated as announced or as unannounced.
@@ -246,7 +252,8 @@ The AHB side sees 512 rows of four 32-bit words, with word 0 holding row bits
 word 3 commits the whole row (the staged words and word 3). A read of word 0
 takes a snapshot of the row and returns its bits 31:0. Reads of words 1 to 3
 return the snapshot of the last read of word 0, whatever row they address,
-so a read never mixes two versions of a coefficient.
+so a read never mixes two versions of a coefficient. The three staging
+registers are shared by all rows and keep their contents after a commit.
 
 A commit to the row of an ONU whose announcement is pending, or whose burst is
 in training, is overwritten by that burst's write-back when the burst trains.
@@ -309,14 +316,16 @@ bypassed.
 A transfer on an rx port in cycle *q* (an ADC word or an announcement) is
 accepted when ``rx_rst_n`` was high in cycles *q* - 2 and *q* - 1. If
 ``rx_rst_n`` rises in cycle *r*, the first cycle whose transfer is accepted is
-*r* + 2. Likewise an AHB transfer whose address phase is in hclk cycle *q* is
+*r* + 2. Because a first word needs an accepted cycle with ``adc_burst`` low
+before it, the earliest first word after a reset is in cycle *r* + 3, while
+an announcement is taken in cycle *r* + 2. Likewise an AHB transfer whose address phase is in hclk cycle *q* is
 accepted when ``hresetn`` was high in cycle *q* - 2, so the first one after
 ``hresetn`` rises in cycle *r* is in cycle *r* + 2. While the AHB slave is in
 reset it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
 During an rx reset ``ldpc_valid`` is low and ``ldpc_soft`` is zero from cycle
 *q* + 3 on, for ``rx_rst_n`` low in cycle *q*, and words in the pipeline are
-lost. Accesses that need the rx domain (see the interface description) end
+lost. The outputs of cycles *q* + 1 and *q* + 2 still carry their words. Accesses that need the rx domain (see the interface description) end
 with an ERROR response while the rx domain is in reset.
 
 ``RATE``, and the hclk side of each hclk-to-rx handshake (the request and the

@@ -1,0 +1,277 @@
+Manama-EQ reference model
+=========================
+
+The reference model predicts what ``manama_eq`` drives on ``ldpc_soft`` and
+``ldpc_valid`` in every rx cycle, and how it answers each AHB operation. It is
+written in Python with plain integers from the Manama-EQ specification and
+the Manama-EQ interface description alone, so every product, sum and shift
+is exact. The behaviour is defined in cycles of the selected rx clock, so one
+model serves both rates. ``LINEAR_TAPS`` is a parameter from 3 to 7, and
+every width follows the specification, section Sizing.
+
+The generator ``model/gen_cases.py`` builds the stimulus of each case, runs
+the model and writes the vector folders under ``tests/cases/taps<L>``. The
+bench replays a folder and compares the ports with the expected values.
+
+Structure
+---------
+
+==============  ================================================================
+part            contents
+==============  ================================================================
+``Sizing``      widths and coefficient indices derived from LINEAR_TAPS, row
+                packing
+datapath        sample stream with ``p(m)`` and the absolute values,
+                regressors, y and the slicer
+training loop   error sign, gradient sums of each slice and of the four,
+                accumulator update
+sequencer       acceptance, first word, burst end, announcements, freeze,
+                shadow refresh and load
+store           512 rows with one access a cycle, the write-back ahead of the
+                shadow read ahead of AHB
+registers       EVENTS, TRAIN_CFG, SOFT_CFG, PRBS_SEED, ID, row staging and the
+                word 0 snapshot
+==============  ================================================================
+
+Each rule that a test may want to break is a small method of ``Model`` (for
+example ``update``, ``soft`` or ``refresh_shadow``). A test replaces it in a
+subclass and leaves the model itself unchanged.
+
+Cycle conventions
+-----------------
+
+Cycle *t* is a port cycle, counted from the first line of ``stim.hex``. The
+model evaluates each cycle in this order, and what it changes in cycle *t* is
+seen from cycle *t* + 1.
+
+#. Word *t* - 3, if valid, is equalized with the accumulators of cycle *t*.
+#. AHB operations that land in cycle *t* take effect.
+#. The burst end, the first word and the announcement of cycle *t* are
+   recognized.
+#. The gradient of word *t* - 12 updates the accumulators if it is still
+   allowed.
+#. The freeze is made and queues the write-back.
+#. The shadow set becomes active for a first word in cycle *t* - 2.
+#. The store serves one access.
+#. The control state is cleared if ``rx_rst_n`` was low in cycle *t* - 2.
+
+The figures of the specification follow from this order.
+
+======================================  =============================================
+event                                   cycle
+======================================  =============================================
+word *c* on ``adc_sample``              *c*
+accumulators used for word *c*          *c* + 3
+update from preamble word *c*           end of *c* + 12
+soft values of word *c* at the port     *c* + 10
+normal freeze                           end of *f* + *P* + 11
+early freeze                            end of *e*, when *e* <= *f* + *P* + 10
+shadow set of a first word *f* active   *f* + 3
+first accepted cycle after a reset      *r* + 2, with ``rx_rst_n`` rising in *r*
+ports zero during a reset               from *q* + 3, with ``rx_rst_n`` low in *q*
+======================================  =============================================
+
+A word in cycle *c* reaches the port when ``adc_burst`` was high in *c* and
+``rx_rst_n`` was high in every cycle from *c* - 2 to *c* + 7. In every other
+cycle the model expects ``ldpc_valid`` low and ``ldpc_soft`` zero. The first
+three cycles of a stream, before the first reset has acted, are not checked.
+
+Timing left open
+----------------
+
+The specification fixes the ports but not how long an AHB access takes to
+reach the rx domain, how soon the shadow read follows its announcement, or
+how soon the write-back follows the freeze. The model takes these from a
+``Timing`` record, and the generator rejects a case whose vectors change
+anywhere over the ranges below.
+
+=========================  ======  =========================================
+quantity                   model   range checked, in rx cycles
+=========================  ======  =========================================
+rx access lands            1       1 to 30 after the operation starts
+rx access completes        2       2 to 48 after the operation starts
+hclk access completes      1       1 to 16 after the operation starts
+shadow read                1       1 to 4 after the announcement
+write-back                 1       1 to 4 after the freeze
+=========================  ======  =========================================
+
+An operation starts once the rx cycle count has reached its ``at_cycle`` and
+the previous operation has completed, as in the bench. The generator places
+each operation so that nothing depends on it for at least 60 rx cycles after
+its latest landing.
+
+Vector format
+-------------
+
+A case folder holds four files of hex lines, most significant bit first.
+
+============  ================================================================
+file          contents of one line
+============  ================================================================
+length.hex    the number N of rx cycles (one line)
+stim.hex      42 digits, ``{rx_rst_n, adc_burst, mac_burst_start,
+              mac_onu_id[8:0], mac_preamble_len[11:0], adc_sample[143:0]}``
+              driven during cycle *i*
+expect.hex    31 digits, ``{2'b00, check, ldpc_valid, ldpc_soft[119:0]}``
+              sampled just before the edge that ends cycle *i*, compared
+              when check is 1
+ahb.hex       40 digits, ``{at_cycle[31:0], kind[15:0], addr[15:0],
+              data[31:0], expect[31:0], mask[31:0]}``
+============  ================================================================
+
+====  ==============================================================
+kind  operation
+====  ==============================================================
+0     end of the list
+1     write, OKAY expected
+2     read, OKAY and ``(rdata & mask) == (expect & mask)`` expected
+3     read, not compared
+4     write, ERROR expected
+5     read, ERROR expected
+====  ==============================================================
+
+Every stream starts with ``rx_rst_n`` low for 12 cycles. The configuration
+writes come first in ``ahb.hex``, at cycle 60, and traffic starts at least 100
+cycles after their latest completion. Every row that a burst loads is
+committed over AHB beforehand, because the macros power up with unknown
+contents. A 12.5G run replays the same files on rx_slow cycles.
+
+Cases
+-----
+
+The committed cases are for LINEAR_TAPS = 5. For 6 and 7 taps the
+generator scales coefficients, target and shift down with the coefficient
+width, so the same stimulus keeps the soft values in range.
+
+==========  ======  ==========  ================================================
+case        cycles  operations  content
+==========  ======  ==========  ================================================
+workload    2653    28          Five announced bursts of ONUs 7, 200, 300, 511
+                                and 7 again, with preambles of 32 to 64 words
+                                and payloads of 250 to 300 words. Bursts are
+                                one idle word apart, and each announcement
+                                comes 20 cycles after the previous first word.
+training    1253    13          A 400-word preamble on
+                                x = round(16 d(n) + 6 d(n-1) + noise), starting
+                                from a set with only the main cursor at 1,
+                                followed by 160 payload words. EVENTS is read
+                                during training and the row after the
+                                write-back.
+store       2520    67          Row 300 is committed with 0x555... and then
+                                0xAAA... and read back. ONU 5 gets commits
+                                before its announcement, between its shadow
+                                read and first word, and during training, each
+                                read back. Word 0 is read before the
+                                write-back and words 1 to 3 after it. ONU 5 is
+                                then reloaded after another ONU's burst, and
+                                a last commit follows.
+sequence    2507    47          ONU 100 runs twice back to back, announced
+                                during its own training. Two unannounced
+                                bursts follow. ONU 101 is replaced by ONU 356
+                                before the first word, and EVENTS is read and
+                                cleared. ONU 17 ends after 70 words of a
+                                100-word preamble, and ONU 400, announced
+                                early, starts one word later.
+pipeline    997     19          With the main cursor at 1 and shift 2, y
+                                equals the sample, so y = -4, -1, 0 and +1
+                                give soft values -1, -1, 0 and 0. A sample
+                                sweep, a one-word burst, saturation with the
+                                main cursor at 4, and a 16-word preamble
+                                followed by a 40-cycle gap follow.
+reset_rx    2454    35          A one-cycle pulse in mid-payload with the burst
+                                running on, a three-cycle pulse in mid-preamble
+                                with another announcement pending, a 200-cycle
+                                reset during which an rx write and read end
+                                with ERROR, an announcement and a burst in the
+                                first accepted cycle, and a first word in the
+                                cycle after the first accepted one.
+==========  ======  ==========  ================================================
+
+The training case gives the convergence figures below. The model test
+requires the final figure to be below a tenth of the first.
+
+==================================================  =========
+figure at 5 taps                                    mean \|e\|
+==================================================  =========
+first preamble word                                 304.3
+last 40 preamble words                              19.9
+==================================================  =========
+
+Checks
+------
+
+The generator writes no folder unless the following hold for the case.
+
+* The model reports no warning. Warnings cover an announcement less than 16
+  cycles before its first word, a set loaded from a row never written, a
+  configuration write while traffic runs, a target above 0x7FFF, an rx reset
+  with a store access outstanding and a valid word in the last 12 cycles.
+* The vectors are the same over the timing ranges above.
+* Each read returns the value the case intends, where it names one, and each
+  trained row differs from the row it started from.
+* Each model with one rule broken that the case lists gives different
+  vectors.
+
+==========  ===================================================================
+case        broken rules it must expose
+==========  ===================================================================
+workload    update sign, rounding slicer, latency of 9, freeze at the word count
+training    update sign
+store       write ORed into the row, reads of words 1 to 3 from the live row,
+            shadow read 80 cycles after the announcement, freeze at the word
+            count
+sequence    no same-ONU refresh, gradients kept after an early freeze, first
+            announcement kept, unannounced burst trained with the last
+            announcement, unannounced bursts not counted
+pipeline    rounding slicer, latency of 9, freeze at the word count
+reset_rx    sets kept over a reset, pending announcement kept over a reset,
+            first word without an accepted low cycle before it, burst ended by
+            a reset
+==========  ===================================================================
+
+``model/test_model.py`` tests the model itself with pytest in about a
+second. It compares y and the gradient sums with a direct evaluation of the
+kernel formula at 3, 5, 6 and 7 taps, and it covers the sizing table, the
+slicer floor at the pipeline values, the PRBS15, the 10-cycle latency, a
+reset pulse, the convergence figures, the update sign, the update timing with
+the normal freeze, and the early freeze with the next ONU's set untouched.
+Two of its tests run a check against a wrong model (update sign flipped,
+latency of 9) and pass only if the check fails.
+
+The model also rechecks committed folders. The command
+``python3 model/manama_eq_model.py tests/cases/taps5/*/`` reruns each case and
+exits with 1 on any difference from ``expect.hex`` or ``ahb.hex``.
+
+Readings of the specification
+-----------------------------
+
+Where the specification is silent the model takes the simplest reading, and
+the cases are built so that the other readings give the same vectors, except
+where noted.
+
+* A first word needs an accepted cycle with ``adc_burst`` low before it. The
+  cycle before the first accepted cycle *r* + 2 is never accepted, so a word
+  in *r* + 2 is valid but never a first word, and the earliest first word is
+  in *r* + 3. The reset_rx case checks both.
+* A cycle that is not accepted never ends a burst, so an rx reset alone makes
+  no freeze and no write-back. The cases keep ``adc_burst`` high through every
+  reset inside a burst, and reset_rx reads back the untouched row. A design
+  that ends the burst at the reset fails that read.
+* For ``rx_rst_n`` low in cycle *q*, the words that reach the port in *q* + 1
+  and *q* + 2 are still delivered.
+* ``TRAIN_CFG.target`` is unsigned. The cases keep it below 0x8000.
+* A write to EVENTS clears its bits 8 to 0 whatever the data. The cases write
+  0x1FF.
+* The staged row words are shared by all rows and kept after a commit. The
+  cases always write words 0 to 3 of one row in that order.
+* ``EVENTS[9]`` is high from the first word of an announced burst with a
+  preamble until its freeze. The cases read it only in mid-preamble.
+
+Not covered
+-----------
+
+RATE, STATUS, IRQ, ``ahb_irq``, ``hresetn``, the rate switch, scan and the
+hclk-level timing of AHB transfers are not modelled. The cases never read
+RATE or STATUS, whose values differ between the two rates. The convergence
+figures are required at 5 taps only. At 3 taps the single post-cursor tap
+leaves a final mean \|e\| of 39.5 against 304.3.
