@@ -148,10 +148,14 @@ address     register     access  fields
 0x3FFF                   right   Write of word 3: rx. Other words: hclk only
 ==========  ===========  ======  ===========================================================
 
-Unused bits read as zero. The configuration registers (TRAIN_CFG, SOFT_CFG,
+Unused bits read as zero, and writes to read-only registers and fields end
+with OKAY and have no effect. The configuration registers (TRAIN_CFG, SOFT_CFG,
 PRBS_SEED) live in the rx domain, are reset only by the power-up reset (to 0,
 0 and 0x7FFF), and their reads return the applied value. The hclk registers
 RATE and IRQ are read directly.
+
+The staged words take the power-up reset to zero, and the snapshot takes
+``hresetn`` to zero, so words 1 to 3 read zero before any read of word 0.
 
 ``ahb_irq`` is ``(IRQ[0] & IRQ[8]) | (IRQ[1] & IRQ[9])``. IRQ[0] is set when,
 after a write to RATE, all five acknowledge bits equal the new rate. IRQ[1]
@@ -171,6 +175,10 @@ two clocks and is not fixed.
 * If the rx domain enters reset while the access waits, it ends with ERROR,
   and it either took effect or did not.
 * A new rx access waits until the handshake of the previous one has ended.
+* The request is never withdrawn. A request caught by an rx reset is
+  answered, once the reset ends, without being performed, and STATUS[9]
+  stays set until then.
+* Writes to the staged words 0 to 2 wait while a commit is in flight.
 * The request and held data take only the power-up reset. A write in flight
   when ``hresetn`` is asserted alone completes in the rx domain with its own
   data, although its AHB response is lost.
@@ -197,6 +205,9 @@ or in the first cycle after rx_rst_n rises
 AHB transfer during hresetn, or in the first   not accepted, OKAY with no effect
 cycle after it rises
 EVENTS write and a new event, same cycle       the event is counted after the clear
+IRQ[0] set and its clear, same cycle           the set wins
+announcement in the cycle of a first word      it stays pending for the next burst,
+                                               and EVENTS[8] is not set
 configuration write while traffic runs         outside the protocol. All fields of one
                                                register change in the same cycle
 RATE write while traffic runs                  outside the protocol
