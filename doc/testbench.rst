@@ -1,0 +1,232 @@
+Top-level testbench
+===================
+
+The testbench ``manama_eq_tb`` drives one instance of ``manama_eq``, named
+``dut``, through its ports alone and checks every output in every rx and hclk
+cycle. It never reaches inside the design and never writes files. Eight of
+the eleven runs replay the six vector cases of the reference model. The
+other three generate their own traffic and predict it with a kernel of the
+bench, written from *Manama-EQ specification*, section Samples and kernel.
+Each run is selected by plusargs and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+Clocks and stimulus
+-------------------
+
+==========  ==================================  ===========================================
+clock       period                              phase
+==========  ==================================  ===========================================
+rx_fast     ``+period_ns``, default 0.9645 ns   first rising edge at half a period
+rx_slow     twice rx_fast                       rises with every other rx_fast rising edge
+hclk        2.5 ns                              first rising edge at 0.371 ns
+scan_clk    10 ns                               free running
+==========  ==================================  ===========================================
+
+The edges of rx_fast are placed at multiples of half its period from time
+zero, so rounding to the 1 ps resolution never accumulates. hclk runs from
+its own phase and is not aligned with the rx clocks.
+
+Each rx cycle of the selected clock (rx_fast at 25G, rx_slow at 12.5G), the
+bench drives the rx inputs 0.1 ns after the rising edge and samples the
+outputs 0.1 ns before the next one. On hclk it drives 0.3 ns after the
+rising edge and samples 0.2 ns before the next. ``ahb_hready`` is tied to
+``ahb_hreadyout``, as on a bus with one slave. ``test_mode``, ``scan_en`` and
+``scan_in`` are held at 0.
+
+The AHB master issues one transfer at a time. The address phase lasts one
+cycle, the write data follows in the data phase, and the master waits in the
+data phase until ``ahb_hreadyout`` is high. A transfer that waits more than
+400 hclk cycles fails the run.
+
+Power-up
+--------
+
+Every run starts with ``rx_rst_n`` and ``hresetn`` low together for 16 hclk
+cycles, which is the power-up reset. Outputs are judged only after this
+time, because the registers of a netlist may start at any value. At 25G,
+``hresetn`` stays low into the first four cycles of the stream and is then
+released, so the vectors start as the vector format describes. At 12.5G,
+``hresetn`` is released at the end of the power-up reset, ``RATE`` is
+written to 1, and ``STATUS[4:0]`` is polled until it reads 11111 before the
+first cycle of the stream, which is then driven on rx_slow. ``rx_rst_n``
+stays low through all of this.
+
+Checks in every run
+-------------------
+
+=====================================  =====================================================
+check                                  rule
+=====================================  =====================================================
+rx outputs                             ``ldpc_valid`` and ``ldpc_soft`` equal the expected
+                                       line (vector runs) or the bench kernel (generated
+                                       runs) in every compared cycle
+soft values while invalid              ``ldpc_soft`` is zero whenever ``ldpc_valid`` is low
+valid after an rx reset                ``ldpc_valid`` is low in a cycle *o* if ``rx_rst_n``
+                                       was low in any cycle from *o* - 12 to *o* - 3
+scan output                            ``scan_out`` is zero
+AHB idle                               outside a data phase, ``ahb_hreadyout`` is high and
+                                       ``ahb_hresp`` is OKAY
+AHB ERROR                              an ERROR has ``ahb_hreadyout`` low in its first cycle
+                                       and high in its second, with ``ahb_hresp`` high in
+                                       both
+AHB slave in reset                     from the fourth hclk cycle with ``hresetn`` low to the
+                                       cycle after it rises, ``ahb_hreadyout`` is high and
+                                       ``ahb_hresp`` is OKAY
+unknown values                         no X on ``ahb_hreadyout``, ``ahb_hresp`` or
+                                       ``ahb_irq`` after the power-up reset (four-state
+                                       simulators only)
+responses                              every transfer ends with the response its operation
+                                       expects
+registers at the end                   ``ID`` reads 0x4D45, ``LINEAR_TAPS`` and the
+                                       coefficient width, ``RATE`` reads the run's rate,
+                                       ``STATUS[4:0]`` shows it and ``STATUS[8]`` is clear
+watchdog                               the run ends with ``BENCH FAIL`` when it outlasts
+                                       its simulated time budget
+=====================================  =====================================================
+
+A run stops after ten failures. A missing or short vector file, an unknown
+plusarg value or an AHB list without an end stops the run with ``BENCH
+FAIL``, so a check that cannot run never passes.
+
+Vector runs
+-----------
+
+The runs workload, training, store, sequence, pipeline and reset_rx read the
+folder ``<cases>/<test>``, where ``<cases>`` comes from ``+cases=`` and
+defaults to ``tests/cases/taps<L>``, with L the ``LINEAR_TAPS`` of
+``eq_pkg``. The files and their fields are those of the vector format of the
+reference model. Line *i* of ``stim.hex`` is driven in stream cycle *i*, and
+line *i* of ``expect.hex`` is compared in the same cycle when its check bit
+is set. The operations of ``ahb.hex`` are started in order, each as soon as
+the stream has reached its cycle and the previous one has ended. Operations
+of kinds 1 to 3 must end with OKAY, and those of kinds 4 and 5 with ERROR.
+After the last line the bench holds the last stimulus with
+``mac_burst_start`` low.
+
+The bench also surveys the stimulus, to show that each run holds what its
+named check claims, and reports the result as a ``CHECK`` line.
+
+In the reset_rx runs, each time ``rx_rst_n`` rises after the start, the bench
+reads ``TRAIN_CFG`` from the next hclk cycle on. The read may end with ERROR
+while ``STATUS[8]`` still shows the rx reset, and is then repeated. The first
+OKAY must return the value last written, because an rx reset keeps the
+applied configuration.
+
+In the training run, the bench rebuilds the PRBS15 training bits of the
+first trained burst from ``PRBS_SEED`` and reports the mean absolute
+difference between each soft value and the soft target of its training bit,
+``sat5(floor(±A / 2^shift))``, over blocks of 50 preamble words. The mean of
+the last block must be less than half that of the first.
+
+Generated runs
+--------------
+
+The generated runs use a burst pattern of 30 words on and 10 off with random
+samples. The coefficient set is loaded by an announced burst with a preamble
+of 0, which trains nothing and writes nothing back, from a row that the
+bench has committed. Bursts after it are unannounced and keep that set. The
+bench kernel computes y for each symbol from the previous, current and next
+words, and the soft value with ``SOFT_CFG.shift`` = 9. The expected soft
+values of word *c* are compared in cycle *c* + 10. At the end,
+``EVENTS[7:0]`` must equal the number of unannounced bursts and ``IRQ[1]``
+must follow it.
+
+reset_h (25G and 12.5G)
+  While traffic runs, ``hresetn`` falls 0, 1, 2 and 3 hclk cycles after the
+  first data-phase cycle of a ``TRAIN_CFG`` write, and again after the write
+  of word 3 that commits a row. It stays low for five cycles. If it rises in
+  cycle *r*, a read with its address phase in cycle *r* + 2 must end with
+  OKAY and return the old or the new value, never a mix. A row is read
+  through word 0 and its snapshot, and its neighbours on both sides and the
+  row with the same address in the other bank must be unchanged. ``RATE``
+  must keep the run's rate. Writes during ``hresetn`` and in cycle *r* + 1
+  must end with OKAY and have no effect. Halfword, byte, unaligned and
+  unmapped accesses must end with ERROR and have no effect.
+
+rate_switch
+  With traffic stopped, ``RATE`` is written to 1 and later back to 0.
+  ``STATUS`` is polled until all five acknowledge bits show the new rate.
+  The time from the edge that ends the ``RATE`` write to that poll must not
+  exceed 64 rx_slow cycles plus 5 hclk cycles. The 5 hclk cycles cover the
+  two-flop synchronizers of ``STATUS``, one poll and the edge alignment. In
+  the first switch ``IRQ[8]`` is set, so ``ahb_irq`` must rise within the
+  same time and fall when ``IRQ[0]`` is cleared. In the second, ``IRQ[8]`` is
+  clear, so ``ahb_irq`` must stay low until it is set. After each switch a
+  burst sequence runs at the new rate, the first at 12.5G from an ONU of the
+  upper bank.
+
+Runs
+----
+
+===========================  ================================================  ============
+run                          what it checks                                    review items
+===========================  ================================================  ============
+test=workload                sustained 25G workload of five announced          R8, R13
+                             bursts, throughput and latency
+test=workload +rate=12g5     the same at 12.5G                                 R8, R13
+test=training                400-word preamble on a two-tap channel, the       R1
+                             error trend and the trained row
+test=store                   row writes, snapshot reads, commits around a      R2, R11, R14
+                             training
+test=sequence                same-ONU refresh, lost and replaced               R3, S1
+                             announcements, burst end in mid-preamble
+test=pipeline                slicer floor and saturation, a 16-word            R9, R10
+                             preamble burst drained by an idle gap
+test=reset_rx                rx resets in payload, preamble and before         R3
+                             traffic, an access after each
+test=reset_rx +rate=12g5     the same at 12.5G, with RATE kept                 R3, R4
+test=reset_h                 hresetn at offsets 0 to 3 after a                 R5
+                             configuration write and a row commit
+test=reset_h +rate=12g5      the same at 12.5G, with RATE kept                 R4, R5
+test=rate_switch             25G to 12.5G and back, completion time,           R15
+                             IRQ[0] and ``ahb_irq``
+===========================  ================================================  ============
+
+Every run covers R13. The sweep of ``LINEAR_TAPS`` from 3 to 7 covers R12.
+
+Figures
+-------
+
+The workload runs print ``FIGURE symbols_per_cycle_25g`` or
+``FIGURE symbols_per_cycle_12g5``, which is 24 times the number of valid
+output words divided by the number of valid input words, and
+``FIGURE latency_cycles``, the number of cycles from the first word of each
+burst on ``adc_sample`` to the first valid cycle of ``ldpc_soft`` (the
+largest over the bursts). At ``LINEAR_TAPS`` = 5 they read 24.000, 24.000
+and 10.
+
+Running
+-------
+
+``scripts/run_bench.sh`` builds the bench with Verilator and runs all
+eleven runs, printing one line per run and exiting with a non-zero status on
+any failure. Its arguments are the values of ``LINEAR_TAPS`` to run, 3 to 7
+by default. For each value it copies the sources listed in ``design.json``
+to ``build/bench/taps<L>/src``, edits ``LINEAR_TAPS`` in the copy of
+``eq_pkg``, and for values other than 5 generates the vectors with
+``model/gen_cases.py`` into ``build/bench/taps<L>/cases``. One value takes
+about three minutes, nearly all of it in the C++ build. The eleven runs take
+about one second together.
+
+The bench was shown to fail on bad input. One soft bit flipped in a valid
+line of the workload ``expect.hex`` gave ``BENCH FAIL`` at that stream
+cycle, and a ``stim.hex`` cut short and a missing ``ahb.hex`` each stopped
+the run with ``BENCH FAIL``. The AHB and rx checkers were also shown to fail
+against a behavioural stand-in of the design with a one-cycle ERROR, a soft
+value left on while invalid, a wrong coefficient sign, ``RATE`` cleared by
+``hresetn`` alone and a configuration cleared by ``hresetn``.
+
+Limits
+------
+
+* The 450 ps minimum phase of the clock mux output during a switch cannot
+  be seen at the ports and is not checked here.
+* Verilator is a two-state simulator, so the X check has no effect in it.
+* The rows written by the generated runs have zeros in the reserved bits,
+  so the bench does not depend on whether the store keeps them.
+* The "40-cycle gap" of the pipeline run is read as an idle gap of at least
+  40 cycles after the 16-word preamble burst, long enough to drain the
+  pipeline. The vectors contain no gap of exactly 40 cycles.
+* The TRAIN_CFG writes of the reset_h runs are made while traffic runs,
+  which the protocol leaves undefined for the rx outputs. The traffic has no
+  training, so the writes cannot change the outputs.
