@@ -1,0 +1,25 @@
+source $::env(FLOW_LIB)/common.tcl
+
+# the timing model is written without input drivers, which write_timing_model
+# would otherwise count into every arc. one corner is loaded, so that the
+# view carries that corner's delays alone
+set ::env(TIMING_MODEL) 1
+load_design
+read_constraints
+estimate_parasitics -placement
+
+# the top crosses the slice on M7 alone, so every layer up to M6 is
+# closed in the abstract over the core, those that the placed slice leaves
+# empty too. the margin outside the core keeps the pins open
+set core [[ord::get_db_block] getCoreArea]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+    [$core xMin] [$core yMin] [$core xMax] [$core yMax]
+}
+
+set views $build/abstract
+file mkdir $views
+write_abstract_lef -bloat_occupied_layers $views/$design.lef
+write_timing_model -library_name ${design}_[string tolower $timing_corner] $views/${design}_[string tolower $timing_corner].lib
+
+save_design

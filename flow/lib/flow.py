@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Run the stages of one level, each only when the hash of its inputs changed."""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(os.path.abspath(__file__)).parents[2]
+LIB = ROOT / "flow" / "lib"
+
+# stages that write a database, in flow order
+CHAIN = ["synth", "scan", "floorplan", "pins", "macros", "taps", "pdn",
+         "global_place", "resize", "detail_place", "scan_chains", "clock",
+         "route", "eco"]
+
+# stages that read the last database of the chain and write reports or views
+SIDE = ["report", "abstract", "check"]
+
+# stages that read the constraints
+TIMED = {"global_place", "resize", "detail_place", "clock", "route", "eco",
+         "report", "abstract", "check"}
+
+# warnings that fail a stage, because they hide a wrong setup
+FAIL_PATTERNS = [
+    re.compile(r"\[ERROR [A-Z]+-\d+\]"),
+    re.compile(r"\[WARNING STA-\d+\].*\bnot found\b"),
+    re.compile(r"\[WARNING (?:STA|ORD|ODB)-\d+\].*\b(?:unknown|no match|matches nothing)\b", re.I),
+]
+
+THREADS = os.environ.get("FLOW_THREADS", "8")
+
+
+def sha(*parts):
+    digest = hashlib.sha256()
+    for part in parts:
+        digest.update(part if isinstance(part, bytes) else str(part).encode())
+        digest.update(b"\0")
+    return digest.hexdigest()
+
+
+def file_hash(path):
+    path = Path(path)
+    if not path.exists():
+        return "missing:" + str(path)
+    return sha(path.read_bytes())
+
+
+def tool_version(tool, cache={}):
+    if tool not in cache:
+        arg = "-version" if tool == "openroad" else "-V"
+        result = subprocess.run([tool, arg], capture_output=True, text=True)
+        cache[tool] = result.stdout.strip()
+    return cache[tool]
+
+
+class Level:
+    def __init__(self, name, flow_dir, build_dir, rtl_dir, env, after=None):
+        self.name = name
+        self.after = after
+        self.flow_dir = flow_dir
+        self.build = build_dir
+        self.rtl_dir = rtl_dir
+        self.env = env
+        self.setup = self.read_setup()
+        self.stages = self.setup["stages"].split()
+        self.keys = {}
+
+    def read_setup(self):
+        # evaluate the setup in tclsh, as the tools will, and list every variable
+        script = (
+            "set before [info vars]\n"
+            f"source {{{self.flow_dir / 'setup.tcl'}}}\n"
+            "foreach name [lsort [info vars]] {\n"
+            "  if {$name in $before || $name eq \"before\" || [array exists $name]} continue\n"
+            "  puts \"$name\\t[string map {\\n \\\\n} [set $name]]\"\n"
+            "}\n"
+            "foreach file $synth_sources { puts \"source_file\\t$file\" }\n"
+        )
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
+                                cwd=ROOT, env=self.env)
+        if result.returncode != 0:
+            sys.exit(f"{self.name}: setup.tcl fails in tclsh:\n{result.stderr}")
+        setup = {"source_file": []}
+        for line in result.stdout.splitlines():
+            name, _, value = line.partition("\t")
+            if name == "source_file":
+                setup["source_file"].append(value)
+            else:
+                setup[name] = value
+        return setup
+
+    def script(self, stage):
+        own = self.flow_dir / f"{stage}.tcl"
+        return own if own.exists() else LIB / f"{stage}.tcl"
+
+    def output(self, stage):
+        if stage == "synth":
+            return self.build / "synth.v"
+        if stage in CHAIN:
+            return self.build / f"{stage}.odb"
+        return self.build / "reports" / f"{stage}_{self.upstream(stage)}.done"
+
+    def upstream(self, stage):
+        chain = [s for s in self.stages if s in CHAIN]
+        if stage in SIDE:
+            return self.after or chain[-1]
+        index = chain.index(stage)
+        return chain[index - 1] if index else None
+
+    def sdc(self):
+        path = ROOT / "constraints" / self.name / "func_25g.sdc"
+        if path.exists():
+            return path
+        return self.build / "scratch" / "func_25g.sdc"
+
+    def texts(self, stage):
+        scripts = [self.script(stage), LIB / "platform.tcl"]
+        if stage != "synth":
+            scripts.append(LIB / "common.tcl")
+        # helpers that a script runs
+        own = scripts[0].read_text() if scripts[0].exists() else ""
+        scripts += [LIB / name for name in sorted(set(re.findall(r"FLOW_LIB\)/(\w+\.py)", own)))]
+        return [(str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path),
+                 path.read_text() if path.exists() else "missing") for path in scripts]
+
+    def key(self, stage, runner):
+        if stage in self.keys:
+            return self.keys[stage]
+        parts = [stage, tool_version("yosys" if stage == "synth" else "openroad"),
+                 os.environ.get("FLOW_HOME", "")]
+        texts = self.texts(stage)
+        parts += [f"{name}:{sha(text)}" for name, text in texts]
+        used = set()
+        for _, text in texts:
+            used.update(re.findall(r"\$(?:::)?\{?(\w+)", text))
+        parts += [f"{name}={self.setup[name]}" for name in sorted(used) if name in self.setup]
+        if stage == "synth":
+            for source in self.setup["source_file"]:
+                parts.append(f"{source}:{file_hash(self.source_path(source))}")
+        if stage in TIMED:
+            sdc = self.sdc()
+            if sdc.is_relative_to(ROOT / "constraints"):
+                for path in sorted((ROOT / "constraints").rglob("*")):
+                    if path.is_file():
+                        parts.append(f"{path.relative_to(ROOT)}:{file_hash(path)}")
+            else:
+                parts.append(f"{sdc}:{file_hash(sdc)}")
+            parts.append(f"signoff sdc:{file_hash('/opt/signoff/sdc.tcl')}")
+        for block in self.setup.get("blocks", "").split():
+            if stage != "synth":
+                for view in runner.block_views(block):
+                    parts.append(f"{view.name}:{file_hash(view)}")
+        parent = self.upstream(stage)
+        if parent:
+            parts.append(f"upstream:{self.key(parent, runner)}")
+        self.keys[stage] = sha(*parts)
+        return self.keys[stage]
+
+    def source_path(self, source):
+        if self.rtl_dir and source.startswith("rtl/"):
+            return self.rtl_dir / source[len("rtl/"):]
+        return ROOT / source
+
+    def stamp(self, stage):
+        return self.build / "stamps" / f"{self.output(stage).name}.key"
+
+    def up_to_date(self, stage, runner):
+        stamp = self.stamp(stage)
+        return (stamp.exists() and self.output(stage).exists()
+                and stamp.read_text().strip() == self.key(stage, runner))
+
+
+class Runner:
+    def __init__(self, args):
+        self.args = args
+        self.levels = {}
+
+    def level(self, name):
+        if name not in self.levels:
+            env = dict(os.environ)
+            build = ROOT / self.args.build if self.args.build and name == self.args.level \
+                else ROOT / "build" / name
+            flow_dir = ROOT / self.args.flow_dir if self.args.flow_dir and name == self.args.level \
+                else ROOT / "flow" / name
+            rtl_dir = None
+            if self.args.taps and name == self.args.level:
+                rtl_dir = build / "rtl"
+                self.copy_rtl(rtl_dir, self.args.taps)
+            env.update({"FLOW_LEVEL": name, "FLOW_DIR": str(flow_dir), "FLOW_BUILD": str(build),
+                        "FLOW_LIB": str(LIB), "FLOW_ROOT": str(ROOT), "FLOW_THREADS": THREADS,
+                        "QT_QPA_PLATFORM": "offscreen"})
+            if rtl_dir:
+                env["FLOW_RTL_DIR"] = str(rtl_dir)
+            after = self.args.after if name == self.args.level else None
+            self.levels[name] = Level(name, flow_dir, build, rtl_dir, env, after)
+        return self.levels[name]
+
+    def copy_rtl(self, rtl_dir, taps):
+        # a private copy of the rtl with another sizing, so the checkout is never edited
+        if rtl_dir.exists():
+            shutil.rmtree(rtl_dir)
+        shutil.copytree(ROOT / "rtl", rtl_dir)
+        package = rtl_dir / "eq_pkg.sv"
+        text, count = re.subn(r"(parameter int LINEAR_TAPS = )\d+;", rf"\g<1>{taps};",
+                              package.read_text())
+        if count != 1:
+            sys.exit("eq_pkg.sv: LINEAR_TAPS not found")
+        package.write_text(text)
+
+    def block_views(self, block):
+        level = self.level(block)
+        return [level.build / "abstract" / f"{block}.lef", level.build / "abstract" / f"{block}_ss.lib"]
+
+    def run(self, level, stage, force=False):
+        if stage not in level.stages:
+            sys.exit(f"{level.name}: no stage {stage} (stages: {' '.join(level.stages)})")
+        for block in level.setup.get("blocks", "").split():
+            if stage != "synth":
+                self.run(self.level(block), "abstract")
+        parent = level.upstream(stage)
+        if parent:
+            self.run(level, parent)
+        key = level.key(stage, self)
+        if not force and level.up_to_date(stage, self):
+            print(f"[{level.name}] {stage}: up to date")
+            return
+        self.execute(level, stage, key)
+
+    def execute(self, level, stage, key):
+        for folder in ("logs", "reports", "stamps", "scratch"):
+            (level.build / folder).mkdir(parents=True, exist_ok=True)
+        output = level.output(stage)
+        partial = output.with_name(output.name + ".partial")
+        level.stamp(stage).unlink(missing_ok=True)
+        env = dict(level.env)
+        env.update({"FLOW_STAGE": stage, "FLOW_OUTPUT": str(partial), "FLOW_SDC": str(level.sdc())})
+        parent = level.upstream(stage)
+        if parent:
+            env["FLOW_INPUT"] = str(level.output(parent))
+        for block in level.setup.get("blocks", "").split():
+            lef, lib = self.block_views(block)
+            env[f"FLOW_BLOCK_LEF_{block}"] = str(lef)
+            env[f"FLOW_BLOCK_LIB_{block}"] = str(lib)
+        script = level.script(stage)
+        if stage == "synth":
+            command = ["yosys", "-c", str(script)]
+        else:
+            command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)]
+        log = level.build / "logs" / f"{stage}.log"
+        print(f"[{level.name}] {stage}: running {os.path.relpath(script, ROOT)} (log {os.path.relpath(log, ROOT)})", flush=True)
+        start = time.time()
+        with open(log, "w") as handle:
+            process = subprocess.run(command, cwd=ROOT, env=env, stdout=handle,
+                                     stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+        elapsed = time.time() - start
+        text = log.read_text(errors="replace")
+        problems = [line for line in text.splitlines()
+                    if any(pattern.search(line) for pattern in FAIL_PATTERNS)]
+        if process.returncode != 0 or problems or not partial.exists():
+            print("\n".join(text.splitlines()[-25:]))
+            for line in problems[:20]:
+                print(f"[{level.name}] {stage}: {line}")
+            sys.exit(f"[{level.name}] {stage}: failed after {elapsed:.0f} s "
+                     f"(exit {process.returncode}, {len(problems)} failing messages)")
+        partial.replace(output)
+        level.stamp(stage).write_text(key + "\n")
+        print(f"[{level.name}] {stage}: done in {elapsed:.0f} s", flush=True)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level")
+    parser.add_argument("stages", nargs="+")
+    parser.add_argument("--force", action="store_true", help="rerun the named stages")
+    parser.add_argument("--taps", type=int, help="synthesize a copy of the rtl at this LINEAR_TAPS")
+    parser.add_argument("--build", help="build folder of the level")
+    parser.add_argument("--flow-dir", help="folder of the level's setup and scripts")
+    parser.add_argument("--after", help="stage whose database a report or check reads")
+    args = parser.parse_args()
+    runner = Runner(args)
+    level = runner.level(args.level)
+    for stage in args.stages:
+        runner.run(level, stage, force=args.force)
+
+
+if __name__ == "__main__":
+    main()

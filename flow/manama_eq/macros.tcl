@@ -1,0 +1,64 @@
+source $::env(FLOW_LIB)/common.tcl
+
+load_design
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set channel [ord::microns_to_dbu [[odb::dbDoubleProperty_find $block channel_um] getValue]]
+set site_dbu [ord::microns_to_dbu $site_width]
+set row_dbu [ord::microns_to_dbu $row_height]
+
+proc place {inst x y} {
+  # snap to the site and row grid of the core
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {[$core xMin] + int(floor(($x - [$core xMin]) / double($::site_dbu))) * $::site_dbu}]
+  set y [expr {[$core yMin] + int(floor(($y - [$core yMin]) / double($::row_dbu))) * $::row_dbu}]
+  $inst setOrient R0
+  $inst setOrigin $x $y
+  $inst setPlacementStatus FIRM
+}
+
+proc halo {inst size} {
+  set size [ord::microns_to_dbu $size]
+  odb::dbBox_create $inst $size $size $size $size
+}
+
+# slices stacked north to south from slice 0, centred in height, between the
+# west column and the east column
+set slices {}
+foreach index {0 1 2 3} {
+  lappend slices [$block findInst u_slice_$index]
+}
+set slice_height [[[lindex $slices 0] getMaster] getHeight]
+set stack [expr {4 * $slice_height + 3 * $channel}]
+set west_column [[odb::dbDoubleProperty_find $block west_column_um] getValue]
+set x [expr {[$core xMin] + [ord::microns_to_dbu $west_column]}]
+set top [expr {([$core yMin] + [$core yMax] + $stack) / 2}]
+foreach inst $slices {
+  set top [expr {$top - $slice_height}]
+  place $inst $x $top
+  halo $inst $slice_halo
+  set top [expr {$top - $channel}]
+}
+
+# both SRAMs in the north-east corner, pins facing west, with a gap for the
+# eastern macro's pins
+set east [$block findInst u_store\\/u_sram\\/u_bank_1]
+set west [$block findInst u_store\\/u_sram\\/u_bank_0]
+set sram_width [[$east getMaster] getWidth]
+set sram_height [[$east getMaster] getHeight]
+set y [expr {[$core yMax] - $sram_height}]
+place $east [expr {[$core xMax] - $sram_width}] $y
+place $west [expr {[$core xMax] - 2 * $sram_width - [ord::microns_to_dbu $sram_gap]}] $y
+halo $east $sram_halo
+halo $west $sram_halo
+
+foreach inst [concat $slices $west $east] {
+  set box [$inst getBBox]
+  puts [format "%-28s %8.3f %8.3f %8.3f %8.3f" [$inst getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+check_macros
+
+save_design
