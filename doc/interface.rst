@@ -2,7 +2,7 @@ Manama-EQ interface
 ===================
 
 This is what is seen at the ports and registers of ``manama_eq`` and of the
-partition ``eq_slice``. Widths are given for ``LINEAR_TAPS`` = 5 and follow
+partition ``eq_slice``. Widths are given for ``LINEAR_TAPS`` = 3 and follow
 the sizing rules of the specification at other values.
 
 Top-level ports
@@ -70,16 +70,16 @@ scan_clk          in     1       west    shift clock
 rx_rst_n          in     1       west    rx reset, raw from the top's pin
 rate_sel          in     1       west    rate select, from RATE
 rate_ack          out    1       west    1 while the mux's rx_slow leg is enabled
-win_sample        in     66      west    window, ``[6i+5:6i]`` is sample 6k - 3 + i, cycle t
+win_sample        in     60      west    window, ``[6i+5:6i]`` is sample 6k - 3 + i, cycle t
 win_valid         in     1       west    the window's word is valid, cycle t
-coef_value        in     120     east    active set, coefficient i at ``[12i+11:12i]``, cycle t + 1
+coef_value        in     96      east    active set, coefficient i at ``[12i+11:12i]``, cycle t + 1
 train_symbol      in     6       east    training bit of each symbol, cycle t + 4
 train_en          in     1       east    the word is a training word, cycle t + 4
 cfg_target        in     16      east    target amplitude A, static while traffic runs
 cfg_soft_shift    in     5       east    slicer shift, static while traffic runs
 soft_value        out    30      east    ``[5j+4:5j]`` is the soft value of symbol j, cycle t + 6
 soft_valid        out    1       east    cycle t + 6
-grad_sum          out    113     east    gradient sums of the word, cycle t + 7
+grad_sum          out    95      east    gradient sums of the word, cycle t + 7
 grad_valid        out    1       east    the word trained, cycle t + 7
 scan_en           in     1       south   scan shift enable
 test_mode         in     1       south   test clocking and reset bypass

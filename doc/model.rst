@@ -132,16 +132,19 @@ kind  operation
 
 Every stream starts with ``rx_rst_n`` low for 12 cycles. The configuration
 writes come first in ``ahb.hex``, at cycle 60, and traffic starts at least 100
-cycles after their latest completion. Every row that a burst loads is
+cycles after their latest completion. The training and pipeline cases write
+the configuration again between bursts, with the same margins and no traffic
+running. Every row that a burst loads is
 committed over AHB beforehand, because the macros power up with unknown
 contents. A 12.5G run replays the same files on rx_slow cycles.
 
 Cases
 -----
 
-The committed cases are for LINEAR_TAPS = 5. For 6 and 7 taps the
+The committed cases are for LINEAR_TAPS = 3. For 6 and 7 taps the
 generator scales coefficients, target and shift down with the coefficient
-width, so the same stimulus keeps the soft values in range.
+width, so the same stimulus keeps the soft values in range, and it makes the
+accumulator-limit bursts of the pipeline case longer by the same factor.
 
 ==========  ======  ==========  ================================================
 case        cycles  operations  content
@@ -151,20 +154,24 @@ workload    2653    28          Five announced bursts of ONUs 7, 200, 300, 511
                                 and payloads of 250 to 300 words. Bursts are
                                 one idle word apart, and each announcement
                                 comes 20 cycles after the previous first word.
-training    1253    13          A 400-word preamble on
-                                x = round(16 d(n) + 6 d(n-1) + noise), starting
+training    4838    68          A 400-word preamble on
+                                x = round(16 d(n) + 3 d(n-1) + noise), starting
                                 from a set with only the main cursor at 1,
                                 followed by 160 payload words. EVENTS is read
                                 during training and the row after the
-                                write-back.
-store       2520    67          Row 300 is committed with 0x555... and then
+                                write-back. Five bursts with small steps
+                                follow, each from its own row (see below).
+store       3054    83          Row 300 is committed with 0x555... and then
                                 0xAAA... and read back. ONU 5 gets commits
                                 before its announcement, between its shadow
                                 read and first word, and during training, each
                                 read back. Word 0 is read before the
                                 write-back and words 1 to 3 after it. ONU 5 is
                                 then reloaded after another ONU's burst, and
-                                a last commit follows.
+                                a last commit follows. A set of all ones
+                                (every coefficient -1) and a set of zeros are
+                                loaded with a preamble of 0 and equalize 24
+                                and 16 words.
 sequence    2507    47          ONU 100 runs twice back to back, announced
                                 during its own training. Two unannounced
                                 bursts follow. ONU 101 is replaced by ONU 356
@@ -172,12 +179,15 @@ sequence    2507    47          ONU 100 runs twice back to back, announced
                                 cleared. ONU 17 ends after 70 words of a
                                 100-word preamble, and ONU 400, announced
                                 early, starts one word later.
-pipeline    997     19          With the main cursor at 1 and shift 2, y
+pipeline    2388    54          With the main cursor at 1 and shift 2, y
                                 equals the sample, so y = -4, -1, 0 and +1
                                 give soft values -1, -1, 0 and 0. A sample
-                                sweep, a one-word burst, saturation with the
-                                main cursor at 4, and a 16-word preamble
-                                followed by a 40-cycle gap follow.
+                                sweep, a one-word burst and saturation with the
+                                main cursor at 4 follow. A 16-word preamble
+                                burst of 40 words is followed by exactly 40
+                                idle cycles and a burst that loads the
+                                written-back row. Four bursts then drive every
+                                accumulator into both limits (see below).
 reset_rx    2454    35          A one-cycle pulse in mid-payload with the burst
                                 running on, a three-cycle pulse in mid-preamble
                                 with another announcement pending, a 200-cycle
@@ -187,15 +197,73 @@ reset_rx    2454    35          A one-cycle pulse in mid-payload with the burst
                                 cycle after the first accepted one.
 ==========  ======  ==========  ================================================
 
-The training case gives the convergence figures below. The model test
-requires the final figure to be below a tenth of the first.
+The first burst of the training case gives the convergence figures below.
+The model test requires the final figure to be below a tenth of the first at
+3 and 5 taps. The channel holds that from 3 to 6 taps. At 7 taps the
+coefficient width of 10 bits leaves 7.5 against 64.2 (0.117), which is not
+required.
 
-==================================================  =========
-figure at 5 taps                                    mean \|e\|
-==================================================  =========
-first preamble word                                 304.3
-last 40 preamble words                              19.9
-==================================================  =========
+==========  ============================  ==============================
+taps        first preamble word, mean     last 40 preamble words, mean
+            \|e\|                         \|e\|
+==========  ============================  ==============================
+3           304.2                         14.1
+4           304.2                         11.3
+5           304.2                         12.0
+6           144.2                         8.5
+==========  ============================  ==============================
+
+Small steps
+~~~~~~~~~~~
+
+With ``mu_group`` and ``mu_abs`` at 15 a grouped or absolute-value
+coefficient never moves, so a wrong regressor bit in its gradient path
+cannot show. The training case therefore trains five more ONUs on
+x = round(14 d(n) + 5 d(n-1) + 3 d(n+1) + curve + noise), each from a set
+far from the optimum (main cursor 40, other linear taps 20 to 40, grouped
+terms 2 and -2, absolute-value terms 40 and -40), and reads each
+written-back row.
+
+=====  =================================  ========
+ONU    mu_linear, mu_group, mu_abs        preamble
+=====  =================================  ========
+60     0, 4, 0                            400
+188    1, 0, 2                            150
+260    2, 1, 3                            150
+388    3, 2, 4                            150
+460    4, 3, 1                            150
+=====  =================================  ========
+
+Every class runs with each mu from 0 to 4, and every coefficient takes at
+least two values during each of these bursts. The grouped terms swing by
+tens of steps, because their regressors are up to 3,072 in magnitude, so the
+loop is noisy and a small change anywhere in the gradient path soon changes
+the soft values.
+
+Accumulator limits
+~~~~~~~~~~~~~~~~~~
+
+The pipeline case loads four sets with coefficients at the limits of the
+coefficient width and runs mu = 0 for every class with preambles of 24 to 76
+words. Because the terms are large against the target, the error sign is set
+by one class and holds for many words. Samples of one sign (24 to 31, or -32
+to -24) let the linear and grouped terms dominate. The repeating samples 31,
+4, -31 give ``p(m) = 4 x(m)``, so the absolute-value terms dominate instead.
+
+=====  ==================================  ===============================
+ONU    linear, grouped, absolute value     samples, in words
+=====  ==================================  ===============================
+21     top, top, bottom                    negative 12, positive 12
+22     bottom, bottom, top                 negative 12, positive 16
+23     0, top, bottom                      repeating 48, positive 12,
+                                           repeating 16
+24     0, bottom, top                      repeating 12, negative 12,
+                                           repeating 16
+=====  ==================================  ===============================
+
+Over the four bursts every accumulator is driven past 2^23 - 1 and below
+-2^23, and every coefficient later leaves each limit by at least one step.
+Each row is read back.
 
 Checks
 ------
@@ -209,6 +277,10 @@ The generator writes no folder unless the following hold for the case.
 * The vectors are the same over the timing ranges above.
 * Each read returns the value the case intends, where it names one, and each
   trained row differs from the row it started from.
+* In each small-step burst every coefficient takes at least two values.
+* In the pipeline case every accumulator is clamped at both limits and
+  every coefficient leaves both (checked by a probe of the update).
+* The gap after the 16-word preamble burst is exactly 40 cycles.
 * Each model with one rule broken that the case lists gives different
   vectors.
 
@@ -216,30 +288,55 @@ The generator writes no folder unless the following hold for the case.
 case        broken rules it must expose
 ==========  ===================================================================
 workload    update sign, rounding slicer, latency of 9, freeze at the word count
-training    update sign
+training    update sign, bit 5 of the loaded fraction set, and 13 faults of
+            the gradient path of one slice: a bit of an absolute-value pair
+            sum inverted or stuck, a bit of a negated pair inverted, a bit of
+            a delayed sample stuck (linear and absolute-value regressors, or
+            linear only), a bit of ``p(m)`` inverted or stuck
 store       write ORed into the row, reads of words 1 to 3 from the live row,
             shadow read 80 cycles after the announcement, freeze at the word
-            count
+            count, and one loaded coefficient bit stuck at 0 or at 1 for
+            every coefficient and every third bit
 sequence    no same-ONU refresh, gradients kept after an early freeze, first
             announcement kept, unannounced burst trained with the last
             announcement, unannounced bursts not counted
-pipeline    rounding slicer, latency of 9, freeze at the word count
+pipeline    rounding slicer, latency of 9, freeze at the word count, and for
+            every coefficient: no clamp at the top, no clamp at the bottom, a
+            clamp to the top on any decrease near it, a clamp to the bottom on
+            any increase near it
 reset_rx    sets kept over a reset, pending announcement kept over a reset,
             first word without an accepted low cycle before it, burst ended by
             a reset
 ==========  ===================================================================
 
-``model/test_model.py`` tests the model itself with pytest in about a
-second. It compares y and the gradient sums with a direct evaluation of the
+The faults of the training loop stand for single gates or register bits. The
+accumulator faults follow the adder of the engine, which adds a step to the
+low bits of the accumulator and moves the high bits by the carry, so
+``accumulate`` in the generator is checked against ``sat24(acc - step)`` by a
+model test first. The listed faults are a sample that the vectors catch at
+every tap count. Of 200 random single-bit faults of the gradient path at 3
+taps the training case catches 190. Two of the others cannot change any
+value (bit 6 of a negated negative pair stuck at 1). The other eight change
+a regressor by at most 8, in bits 0 to 3 of ``p(m)`` (whose values reach
+3,072) or in bits 0 and 1 of a pair sum or a sample. Every loaded
+coefficient bit stuck at 0 or 1, for all 8 coefficients and 12 bits, is
+caught by the store case.
+
+``model/test_model.py`` tests the model itself with pytest in about ten
+seconds. It compares y and the gradient sums with a direct evaluation of the
 kernel formula at 3, 5, 6 and 7 taps, and it covers the sizing table, the
 slicer floor at the pipeline values, the PRBS15, the 10-cycle latency, a
-reset pulse, the convergence figures, the update sign, the update timing with
-the normal freeze, and the early freeze with the next ONU's set untouched.
-Two of its tests run a check against a wrong model (update sign flipped,
-latency of 9) and pass only if the check fails.
+reset pulse, the convergence figures at 3 and 5 taps, the update sign, the
+update timing with the normal freeze, the early freeze with the next ONU's
+set untouched, the accumulator adder, the accumulator limits, the 40-cycle
+gap and the moving coefficients of the small-step bursts. Tests run each new
+check against a bad input and pass only if the check fails: the update sign
+flipped, a latency of 9, a case without limits, a gap of 41 cycles, the
+frozen classes of the first training burst, and seven wrong models that the
+new vectors must expose.
 
 The model also rechecks committed folders. The command
-``python3 model/manama_eq_model.py tests/cases/taps5/*/`` reruns each case and
+``python3 model/manama_eq_model.py tests/cases/taps3/*/`` reruns each case and
 exits with 1 on any difference from ``expect.hex`` or ``ahb.hex``.
 
 Readings of the specification
@@ -272,6 +369,4 @@ Not covered
 
 RATE, STATUS, IRQ, ``ahb_irq``, ``hresetn``, the rate switch, scan and the
 hclk-level timing of AHB transfers are not modelled. The cases never read
-RATE or STATUS, whose values differ between the two rates. The convergence
-figures are required at 5 taps only. At 3 taps the single post-cursor tap
-leaves a final mean \|e\| of 39.5 against 304.3.
+RATE or STATUS, whose values differ between the two rates.

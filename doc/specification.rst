@@ -25,19 +25,22 @@ Sizing
 All widths follow from it.
 
 ========================  ==============================  =================
-quantity                  rule                            value at L = 5
+quantity                  rule                            value at L = 3
 ========================  ==============================  =================
-pre-cursor taps           (L - 1) / 2                     2
-post-cursor taps          L / 2                           2
-coefficients per ONU      L + 5                           10
+pre-cursor taps           (L - 1) / 2                     1
+post-cursor taps          L / 2                           1
+coefficients per ONU      L + 5                           8
 coefficient width         min(12, floor(128 / (L + 5)))   12
 look-back samples         max(3, post-cursor taps)        3
-look-ahead samples        max(1, pre-cursor taps)         2
-slice window              6 + look-back + look-ahead      11 samples, 66 bits
-extended word             24 + look-back + look-ahead     29 samples
+look-ahead samples        max(1, pre-cursor taps)         1
+slice window              6 + look-back + look-ahead      10 samples, 60 bits
+extended word             24 + look-back + look-ahead     28 samples
 equalizer sum y           13 + coefficient width + 1      26 bits, signed
-gradient bus of a slice   9 L + 3 x 16 + 2 x 10           113 bits
+gradient bus of a slice   9 L + 3 x 16 + 2 x 10           95 bits
 ========================  ==============================  =================
+
+The first synthesis set L to 3, the value that brings the slice nearest its
+estimate of 28,000 cells (see the synthesis sweep in runs/).
 
 An even tap count puts the extra tap on the post-cursor side.
 

@@ -104,7 +104,9 @@ After the last line the bench holds the last stimulus with
 ``mac_burst_start`` low.
 
 The bench also surveys the stimulus, to show that each run holds what its
-named check claims, and reports the result as a ``CHECK`` line.
+named check claims, and reports the result as a ``CHECK`` line. In the
+pipeline run the survey requires a burst with a 16-word preamble and at least
+27 words that is followed by exactly 40 idle cycles and then another burst.
 
 In the reset_rx runs, each time ``rx_rst_n`` rises after the start, the bench
 reads ``TRAIN_CFG`` from the next hclk cycle on. The read may end with ERROR
@@ -128,8 +130,8 @@ bench has committed. Bursts after it are unannounced and keep that set. The
 bench kernel computes y for each symbol from the previous, current and next
 words, and the soft value with ``SOFT_CFG.shift`` = 9. The expected soft
 values of word *c* are compared in cycle *c* + 10. At the end,
-``EVENTS[7:0]`` must equal the number of unannounced bursts and ``IRQ[1]``
-must follow it.
+``EVENTS[7:0]`` must equal the number of unannounced bursts since the last rx
+reset and ``IRQ[1]`` must follow it.
 
 reset_h (25G and 12.5G)
   While traffic runs, ``hresetn`` falls 0, 1, 2 and 3 hclk cycles after the
@@ -143,6 +145,31 @@ reset_h (25G and 12.5G)
   must end with OKAY and have no effect. Halfword, byte, unaligned and
   unmapped accesses must end with ERROR and have no effect.
 
+  A write whose address phase comes one cycle after ``hresetn`` falls, so
+  that its data phase sees the slave in reset, must end with OKAY and have no
+  effect. This is checked with a ``RATE`` write of the other rate and with a
+  write of staged word 0, after which word 3 commits the row.
+
+  With traffic stopped, ``rx_rst_n`` is held low until ``STATUS[8]`` is set.
+  A ``TRAIN_CFG`` read, a ``SOFT_CFG`` write and a row read, back to back,
+  must end with ERROR, an ``ID`` read after them with OKAY, and
+  ``STATUS[9]`` must stay clear, because no request was made. After
+  ``rx_rst_n`` rises, ``SOFT_CFG`` must be unchanged.
+
+  Next, ``rx_rst_n`` falls 1.5 rx cycles before the data phase of a
+  ``TRAIN_CFG`` write starts. ``STATUS[8]`` is then still clear when the data
+  phase starts, and the rx domain is in reset before the request can reach
+  it. The write must end with ERROR. ``STATUS[9:8]`` must read 11 at once and
+  again after 24 more rx cycles in reset, and an rx access in between must
+  end with ERROR. After ``rx_rst_n`` rises, ``STATUS[9:8]`` must clear and
+  ``TRAIN_CFG`` must keep its old value.
+
+  Last, a one-cycle ``rx_rst_n`` pulse is placed 1 to 16 rx cycles after the
+  address phase of a word 0 read, with the snapshot of another row taken
+  before. The read must end with ERROR, or with OKAY and the new row. Words
+  1 to 3 must then return the new row after OKAY, and one of the two rows
+  after ERROR.
+
 rate_switch
   With traffic stopped, ``RATE`` is written to 1 and later back to 0.
   ``STATUS`` is polled until all five acknowledge bits show the new rate.
@@ -155,6 +182,14 @@ rate_switch
   burst sequence runs at the new rate, the first at 12.5G from an ONU of the
   upper bank.
 
+  Right after each ``RATE`` write, ``IRQ`` and then ``STATUS`` are read, and
+  ``IRQ[0]`` must not be set while that ``STATUS`` still shows the old rate.
+  While ``STATUS`` is polled, ``ahb_irq`` must be low in every poll that
+  shows the old rate. After each burst sequence, ``RATE`` is written with the
+  rate it already holds, with ``IRQ[8]`` set. ``IRQ[0]`` must then be set
+  within eight reads of ``IRQ``, ``ahb_irq`` must follow it, and
+  ``STATUS[4:0]`` must not change.
+
 Runs
 ----
 
@@ -165,21 +200,25 @@ test=workload                sustained 25G workload of five announced          R
                              bursts, throughput and latency
 test=workload +rate=12g5     the same at 12.5G                                 R8, R13
 test=training                400-word preamble on a two-tap channel, the       R1
-                             error trend and the trained row
+                             error trend and the trained row, small steps
+                             for every class
 test=store                   row writes, snapshot reads, commits around a      R2, R11, R14
-                             training
+                             training, sets of all ones and all zeros
 test=sequence                same-ONU refresh, lost and replaced               R3, S1
                              announcements, burst end in mid-preamble
 test=pipeline                slicer floor and saturation, a 16-word            R9, R10
-                             preamble burst drained by an idle gap
+                             preamble burst and an exact 40-cycle gap,
+                             accumulator limits
 test=reset_rx                rx resets in payload, preamble and before         R3
                              traffic, an access after each
 test=reset_rx +rate=12g5     the same at 12.5G, with RATE kept                 R3, R4
 test=reset_h                 hresetn at offsets 0 to 3 after a                 R5
-                             configuration write and a row commit
+                             configuration write and a row commit, writes
+                             into hresetn, rx accesses around rx resets
 test=reset_h +rate=12g5      the same at 12.5G, with RATE kept                 R4, R5
 test=rate_switch             25G to 12.5G and back, completion time,           R15
-                             IRQ[0] and ``ahb_irq``
+                             IRQ[0] and ``ahb_irq``, a RATE write that
+                             keeps the rate
 ===========================  ================================================  ============
 
 Every run covers R13. The sweep of ``LINEAR_TAPS`` from 3 to 7 covers R12.
@@ -192,7 +231,7 @@ The workload runs print ``FIGURE symbols_per_cycle_25g`` or
 output words divided by the number of valid input words, and
 ``FIGURE latency_cycles``, the number of cycles from the first word of each
 burst on ``adc_sample`` to the first valid cycle of ``ldpc_soft`` (the
-largest over the bursts). At ``LINEAR_TAPS`` = 5 they read 24.000, 24.000
+largest over the bursts). At ``LINEAR_TAPS`` = 3 they read 24.000, 24.000
 and 10.
 
 Running
@@ -203,7 +242,7 @@ eleven runs, printing one line per run and exiting with a non-zero status on
 any failure. Its arguments are the values of ``LINEAR_TAPS`` to run, 3 to 7
 by default. For each value it copies the sources listed in ``design.json``
 to ``build/bench/taps<L>/src``, edits ``LINEAR_TAPS`` in the copy of
-``eq_pkg``, and for values other than 5 generates the vectors with
+``eq_pkg``, and for values other than 3 generates the vectors with
 ``model/gen_cases.py`` into ``build/bench/taps<L>/cases``. One value takes
 about three minutes, nearly all of it in the C++ build. The eleven runs take
 about one second together.
@@ -216,6 +255,31 @@ against a behavioural stand-in of the design with a one-cycle ERROR, a soft
 value left on while invalid, a wrong coefficient sign, ``RATE`` cleared by
 ``hresetn`` alone and a configuration cleared by ``hresetn``.
 
+The vectors and checks for the training loop and the AHB corner cases were
+shown to fail against copies of the design at 3 taps with one fault each.
+
+======================================================  =======================
+fault                                                   failing run
+======================================================  =======================
+bit 2 of an absolute-value pair sum inverted in the     training, pipeline
+gradient path of slice 0 (all symbols, or symbol 0)     (all symbols only)
+bit 0 of a delayed gradient sample stuck at 0 in        training, workload,
+slice 3                                                 reset_rx
+bit 1 of a negated pair inverted in slice 1             training
+no clamp at the bottom for coefficient 0                pipeline
+increase clamped to the bottom for coefficient 4        pipeline
+bit 5 of the loaded fraction set for coefficient 7      training
+rate match held at 1                                    rate_switch
+write enabled while the slave is in reset               reset_h, both rates
+rx error answer taken as OKAY                           reset_h, both rates
+======================================================  =======================
+
+The pipeline survey also failed on the earlier vectors, whose gap after the
+16-word preamble burst was longer than 40 cycles. A fault that stops staged
+writes from waiting for a commit in flight was not caught. With the clocks of
+the bench the rx domain takes the held data before any later staged write can
+reach the staging registers, so the fault has no effect at the ports.
+
 Limits
 ------
 
@@ -224,9 +288,15 @@ Limits
 * Verilator is a two-state simulator, so the X check has no effect in it.
 * The rows written by the generated runs have zeros in the reserved bits,
   so the bench does not depend on whether the store keeps them.
-* The "40-cycle gap" of the pipeline run is read as an idle gap of at least
-  40 cycles after the 16-word preamble burst, long enough to drain the
-  pipeline. The vectors contain no gap of exactly 40 cycles.
+* A one-cycle rx reset that the hclk synchronizer misses, and that ends
+  before the request reaches the rx domain, leaves an rx access with OKAY
+  and performed, although the rx domain was in reset while the access waited
+  (in the 25G run, pulses 3 and 4 rx cycles after the address phase). The
+  specification asks for ERROR whenever the rx domain enters reset while an
+  access waits. The bench accepts OKAY there when the data are right, until
+  the specification settles the case of a reset too short for hclk to see.
+* A write whose address phase is in the cycle in which ``hresetn`` falls is
+  not checked, because the specification leaves its outcome open.
 * The TRAIN_CFG writes of the reset_h runs are made while traffic runs,
   which the protocol leaves undefined for the rx outputs. The traffic has no
   training, so the writes cannot change the outputs.

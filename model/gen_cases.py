@@ -11,7 +11,7 @@ import manama_eq_model as eq  # noqa: E402
 CASES = ("workload", "training", "store", "sequence", "pipeline", "reset_rx")
 MASK = 0xFFFFFFFF
 SHORTEST = 600
-LONGEST = 3000
+LONGEST = 6000
 
 # every case must give the same vectors over this range of open timing
 TIMINGS = (
@@ -117,6 +117,162 @@ class ResetEndsBurst(eq.Model):
         return not self.valid[cycle]
 
 
+# faults of the training loop, each standing for one gate or register bit
+
+def forced(value, bits, bit, kind):
+    raw = value & ((1 << bits) - 1)
+    if kind == "flip":
+        raw ^= 1 << bit
+    elif kind == "zero":
+        raw &= ~(1 << bit)
+    else:
+        raw |= 1 << bit
+    return eq.signed(raw, bits)
+
+
+class GradientFault(eq.Model):
+    path, part, place, bit, kind = "sample", 0, 0, 0, "flip"
+
+    # the regressors of one symbol as the gradient path of its slice sees them
+    def gradient_terms(self, n, part, symbol):
+        terms = self.regressors(n)
+        if part != self.part:
+            return terms
+        size = self.size
+        x = self.x
+        if self.path in ("sample", "linear"):
+            where = n - symbol + self.place
+            if where not in range(n - size.post, n + size.pre + 1):
+                return terms
+            value = forced(x[where], eq.SAMPLE_BITS, self.bit, self.kind)
+            for index in range(size.taps):
+                if n + size.pre - index == where:
+                    terms[index] = value
+            if self.path == "sample":
+                shifted = {where: value}
+                near = shifted.get(n, x[n]) + shifted.get(n - 1, x[n - 1])
+                far = shifted.get(n + 1, x[n + 1]) + shifted.get(n - 1, x[n - 1])
+                terms[size.abs_base] = abs(near)
+                terms[size.abs_base + 1] = abs(far)
+        elif self.path in ("pair", "negate"):
+            term, position = divmod(self.place, eq.SLICE_SYMBOLS)
+            if position == symbol:
+                pair = x[n] + x[n - 1] if term == 0 else x[n + 1] + x[n - 1]
+                if self.path == "pair":
+                    pair = forced(pair, size.abs_bits, self.bit, self.kind)
+                    terms[size.abs_base + term] = abs(pair)
+                elif pair < 0:
+                    terms[size.abs_base + term] = -forced(pair, size.abs_bits, self.bit, self.kind)
+        elif self.path == "point":
+            for index in range(3):
+                if symbol + 1 - index == self.place:
+                    terms[size.group_base + index] = forced(terms[size.group_base + index], size.group_bits,
+                                                            self.bit, self.kind)
+        return terms
+
+    # eq.Model.train with the regressors of the gradient path
+    def train(self, word, trace, burst):
+        size = self.size
+        target = self.config.target
+        bits = burst.bits[eq.SYMBOLS * (word - burst.first):eq.SYMBOLS * (word - burst.first + 1)]
+        base = self.pad + eq.SYMBOLS * word
+        errors = []
+        total = [0] * size.coefs
+        for part in range(eq.SLICES):
+            for symbol in range(part * eq.SLICE_SYMBOLS, (part + 1) * eq.SLICE_SYMBOLS):
+                error = trace.y[symbol] - (target if bits[symbol] else -target)
+                errors.append(error)
+                terms = self.gradient_terms(base + symbol, part, symbol % eq.SLICE_SYMBOLS)
+                sign = -1 if error < 0 else 1
+                total = [value + sign * term for value, term in zip(total, terms)]
+        trace.errors = errors
+        return total
+
+
+def gradient_fault(path, part, place, bit, kind="flip"):
+    name = f"Gradient_{path}_{part}_{place}_{bit}_{kind}"
+    return type(name, (GradientFault,), {"path": path, "part": part, "place": place, "bit": bit, "kind": kind})
+
+
+# acc - step as the accumulator computes it, from the carry of its low part
+def accumulate(acc, step, step_bits, fault=None):
+    high_bits = eq.ACC_BITS - step_bits
+    low_mask = (1 << step_bits) - 1
+    value = acc & ((1 << eq.ACC_BITS) - 1)
+    low = (value & low_mask) + (~step & low_mask) + 1
+    carry = bool(low >> step_bits)
+    high = value >> step_bits
+    adding = step < 0
+    if adding:
+        high_next = high + carry
+    else:
+        high_next = high - (not carry)
+    top = (1 << (high_bits - 1)) - 1
+    bottom = 1 << (high_bits - 1)
+    over = adding and carry and high == top
+    under = not adding and not carry and high == bottom
+    if fault == "no_ceiling":
+        over = False
+    elif fault == "no_floor":
+        under = False
+    elif fault == "sticky_ceiling":
+        over = carry and high == top
+    elif fault == "sticky_floor":
+        under = not carry and high == bottom
+    if over:
+        return eq.ACC_MAX
+    if under:
+        return eq.ACC_MIN
+    high_next &= (1 << high_bits) - 1
+    return eq.signed((high_next << step_bits) | (low & low_mask), eq.ACC_BITS)
+
+
+class AccumulatorFault(eq.Model):
+    index, fault = 0, None
+    calls = 0
+
+    def update(self, acc, gradient, mu):
+        index = self.calls % self.size.coefs
+        self.calls += 1
+        if index != self.index:
+            return super().update(acc, gradient, mu)
+        return accumulate(acc, gradient >> mu, self.size.grad_bits[index] + 2, self.fault)
+
+
+def accumulator_fault(index, fault):
+    return type(f"Accumulator_{index}_{fault}", (AccumulatorFault,), {"index": index, "fault": fault})
+
+
+class LoadFault(eq.Model):
+    index, bit, kind, fraction = 0, 0, None, 0
+    due = None
+
+    def clear_on_reset(self):
+        super().clear_on_reset()
+        self.due = None
+
+    # the load is made just before the store is served in the same cycle
+    def serve_store(self, t):
+        if self.load_due is not None:
+            self.due = self.load_due[0]
+        elif self.due == t:
+            self.due = None
+            shift = self.size.acc_shift
+            loaded = []
+            for index, acc in enumerate(self.acc):
+                coefficient = acc >> shift
+                if index == self.index and self.kind is not None:
+                    coefficient = forced(coefficient, self.size.width, self.bit, self.kind)
+                loaded.append((coefficient << shift) | self.fraction)
+            self.acc = loaded
+        super().serve_store(t)
+
+
+def load_fault(index, bit, kind, fraction=0):
+    return type(f"Load_{index}_{bit}_{kind}_{fraction}", (LoadFault,),
+                {"index": index, "bit": bit, "kind": kind, "fraction": fraction})
+
+
 # stimulus
 
 class Channel:
@@ -135,6 +291,18 @@ class Channel:
             level += rng.gauss(0.0, self.noise)
             values.append(eq.clamp(round(level), -32, 31))
         return values
+
+
+# samples that hold the error sign while the coefficients sit at their limits. constant signs
+# make the linear and grouped terms dominate, and the period of three with a sum of 4 keeps
+# p(m) = 4 x(m) small, so the absolute-value terms dominate instead
+def saturating_samples(pattern, words, rng):
+    count = eq.SYMBOLS * words
+    if pattern == "positive":
+        return [rng.randint(24, 31) for _ in range(count)]
+    if pattern == "negative":
+        return [rng.randint(-32, -24) for _ in range(count)]
+    return [(31, 4, -31)[index % 3] for index in range(count)]
 
 
 def store_addr(onu, word):
@@ -322,15 +490,39 @@ def training(size):
 
     case.announce(onu, preamble)
     case.idle(40)
-    first = case.burst(Channel(16, post=6, noise=0.45), preamble + payload, preamble=preamble)
+    first = case.burst(Channel(16, post=3, noise=0.45), preamble + payload, preamble=preamble)
     case.read(eq.EVENTS, at=first + 150, mask=0x7FF, want=0x200)
     case.idle(20)
     case.settle(60)
     case.read_row(onu, avoid=size.pack_row(initial))
     case.read(eq.EVENTS, mask=0x7FF, want=0)
-    case.finish()
     case.notes["training"] = (first, preamble)
-    case.mutants = [SignFlip]
+
+    # small steps for every class, from a set far from the optimum so that every coefficient
+    # travels. a wrong bit anywhere in the gradient path then changes the trained set
+    channel = Channel(14, post=5, pre=3, curve=0.12, noise=1.5)
+    start = size.pack_row(case.row(40, post=(20, 20, 20), pre=(40, 40, 40), nonlinear=(2, -2, 2, 40, -40)))
+    steps = {60: ((0, 4, 0), 400), 188: ((1, 0, 2), 150), 260: ((2, 1, 3), 150), 388: ((3, 2, 4), 150),
+             460: ((4, 3, 1), 150)}
+    case.notes["moving"] = []
+    for index, (onu, (mu, preamble)) in enumerate(steps.items()):
+        case.configure(target=320, mu=mu, shift=5, seed=0x1D2B + 0x111 * (index + 1))
+        case.commit_row(onu, start)
+        case.settle(100)
+        case.announce(onu, preamble)
+        case.idle(30)
+        first = case.burst(channel, preamble + 20, preamble=preamble)
+        case.idle(20)
+        case.settle(60)
+        case.read_row(onu, avoid=start)
+        case.notes["moving"].append((first, preamble))
+    case.finish()
+    case.mutants = [SignFlip, load_fault(0, 0, None, fraction=32)]
+    case.mutants += [gradient_fault(*fault) for fault in (
+        ("pair", 0, 0, 2, "flip"), ("pair", 0, 8, 2, "flip"), ("pair", 2, 5, 1, "one"), ("pair", 3, 11, 6, "one"),
+        ("negate", 1, 7, 1, "flip"), ("negate", 1, 2, 1, "flip"), ("sample", 3, 5, 0, "zero"),
+        ("sample", 3, 0, 0, "one"), ("linear", 2, -1, 3, "one"), ("linear", 0, 6, 2, "zero"),
+        ("point", 1, 3, 4, "flip"), ("point", 2, 6, 12, "zero"), ("point", 0, -1, 6, "one"))]
     return case
 
 
@@ -383,8 +575,27 @@ def store(size):
     case.commit_row(trained, after)
     case.read_row(trained, want=after)
     case.read_row(other)
+
+    # sets of all ones and all zeros, so that every bit of the load path shows. small samples
+    # keep y of the all-ones set inside the slicer range
+    ones, zeros = 444, 445
+    ones_row = size.pack_row([-1] * size.coefs)
+    case.commit_row(ones, ones_row)
+    case.commit_row(zeros, 0)
+    case.settle(60)
+    case.announce(ones, 0)
+    case.idle(20)
+    first = case.burst(None, 24, payload=[case.random.randint(-6, 6) for _ in range(eq.SYMBOLS * 24)])
+    case.announce(zeros, 0, at=first + 4)
+    case.idle(1)
+    case.burst(None, 16, payload=[case.random.randint(-32, 31) for _ in range(eq.SYMBOLS * 16)])
+    case.idle(20)
+    case.read_row(ones, want=ones_row)
+    case.read_row(zeros, want=0)
     case.finish()
     case.mutants = [OrWrite, NoSnapshot, LateShadowRead, CountFreeze]
+    case.mutants += [load_fault(index, bit, kind) for index in range(size.coefs)
+                     for bit in range(index % 3, size.width, 3) for kind in ("zero", "one")]
     return case
 
 
@@ -484,14 +695,48 @@ def pipeline(size):
     case.burst(None, 20, payload=[case.random.randint(-32, 31) for _ in range(eq.SYMBOLS * 20)])
     case.idle(2)
 
-    # short preamble, then a gap that must deliver every word
+    # short preamble, then a gap of exactly 40 cycles and a burst that loads the written-back row
     case.announce(trained, 16)
     case.idle(20)
-    case.burst(Channel(16, post=6), 40, preamble=16)
-    case.idle(40)
+    first = case.burst(Channel(16, post=6), 40, preamble=16)
+    case.announce(trained, 0, at=first + 50)
+    case.idle_until(first + 80)
+    case.burst(Channel(16, post=6), 20)
+    case.idle(20)
     case.read_row(trained, avoid=size.pack_row(rows[trained]))
+    case.settle(60)
+    case.notes["gap"] = first + 40
+
+    # every accumulator into both limits and out again
+    case.configure(target=320, mu=(0, 0, 0), shift=14, seed=0x2F0D)
+    top, bottom = (1 << (size.width - 1)) - 1, -(1 << (size.width - 1))
+    scale = 1 << case.narrow
+    plans = {
+        21: ((top, top, bottom), (("negative", 12), ("positive", 12))),
+        22: ((bottom, bottom, top), (("negative", 12), ("positive", 16))),
+        23: ((0, top, bottom), (("balanced", 48), ("positive", 12), ("balanced", 16))),
+        24: ((0, bottom, top), (("balanced", 12), ("negative", 12), ("balanced", 16))),
+    }
+    for onu, ((linear, group, absolute), _) in plans.items():
+        case.commit_row(onu, size.pack_row([linear] * size.taps + [group] * 3 + [absolute] * 2))
+    case.settle(100)
+    for onu, (_, phases) in plans.items():
+        samples = []
+        for pattern, words in phases:
+            samples += saturating_samples(pattern, words * scale, case.random)
+        preamble = len(samples) // eq.SYMBOLS
+        samples += samples[-eq.SYMBOLS * 12:]
+        case.announce(onu, preamble)
+        case.idle(20)
+        case.burst(None, preamble + 12, preamble=preamble, payload=samples)
+        case.idle(20)
+        case.settle(60)
+        case.read_row(onu)
+    case.notes["saturation"] = True
     case.finish()
     case.mutants = [RoundSlicer, EarlyOutput, CountFreeze]
+    case.mutants += [accumulator_fault(index, fault) for index in range(size.coefs)
+                     for fault in ("no_ceiling", "no_floor", "sticky_ceiling", "sticky_floor")]
     return case
 
 
@@ -576,6 +821,64 @@ def signature(result):
     return result.expect_values(), result.responses()
 
 
+# coefficients that keep one value through a training burst, from the sets the words were equalized with
+def unmoved(result, first, preamble, size):
+    seen = [set() for _ in range(size.coefs)]
+    for word in range(first, first + preamble + eq.LATENCY):
+        if word in result.words:
+            for index, value in enumerate(result.words[word].coefficients):
+                seen[index].add(value)
+    return [index for index, values in enumerate(seen) if len(values) < 2]
+
+
+class LimitProbe(eq.Model):
+    calls = 0
+
+    def run(self, cycles, ops=()):
+        self.events = set()
+        self.leaving = {}
+        return super().run(cycles, ops)
+
+    # a limit counts as left once the coefficient itself has moved off it
+    def update(self, acc, gradient, mu):
+        size = self.size
+        index = self.calls % size.coefs
+        self.calls += 1
+        new = super().update(acc, gradient, mu)
+        wanted = acc - (gradient >> mu)
+        if wanted > eq.ACC_MAX:
+            self.events.add((index, "ceiling"))
+        if wanted < eq.ACC_MIN:
+            self.events.add((index, "floor"))
+        if acc in (eq.ACC_MAX, eq.ACC_MIN) and new != acc:
+            self.leaving[index] = acc
+        coefficient = new >> size.acc_shift
+        if self.leaving.get(index) == eq.ACC_MIN and coefficient > eq.ACC_MIN >> size.acc_shift:
+            self.events.add((index, "left floor"))
+            del self.leaving[index]
+        elif self.leaving.get(index) == eq.ACC_MAX and coefficient < eq.ACC_MAX >> size.acc_shift:
+            self.events.add((index, "left ceiling"))
+            del self.leaving[index]
+        return new
+
+
+LIMIT_EVENTS = ("ceiling", "floor", "left ceiling", "left floor")
+
+
+def missing_limits(taps, cycles, ops):
+    probe = LimitProbe(taps)
+    probe.run(cycles, ops)
+    return [(index, event) for index in range(probe.size.coefs) for event in LIMIT_EVENTS
+            if (index, event) not in probe.events]
+
+
+# idle cycles from the end of the burst running in cycle start to the next first word
+def gap_after(cycles, start):
+    end = next(t for t in range(start, len(cycles)) if not cycles[t].burst)
+    following = next((t for t in range(end, len(cycles)) if cycles[t].burst), len(cycles))
+    return following - end
+
+
 def build(name, taps):
     size = eq.Sizing(taps)
     case = BUILDERS[name](size)
@@ -608,6 +911,18 @@ def build(name, taps):
         if row == avoid:
             problems.append(f"row read at operation {index} returns 0x{row:032x}, which the case must not see")
 
+    for first, preamble in case.notes.get("moving", ()):
+        still = unmoved(result, first, preamble, size)
+        if still:
+            problems.append(f"training from cycle {first}: coefficients {still} never change")
+    if case.notes.get("saturation"):
+        missing = missing_limits(taps, case.cycles, case.ops)
+        if missing:
+            problems.append(f"accumulator limits not reached or not left: {missing}")
+    if "gap" in case.notes and gap_after(case.cycles, case.notes["gap"] - 1) != 40:
+        problems.append(f"the gap after cycle {case.notes['gap']} is {gap_after(case.cycles, case.notes['gap'] - 1)}"
+                        " cycles, not 40")
+
     for mutant in case.mutants:
         if signature(mutant(taps).run(case.cycles, case.ops)) == reference:
             problems.append(f"the vectors do not tell the model from {mutant.__name__}")
@@ -633,15 +948,16 @@ README = """\
 Test vectors
 ============
 
-The folders below this one are generated by ``model/gen_cases.py`` from the
-reference model ``model/manama_eq_model.py`` and must not be edited by hand.
+This file and the folders below it are generated by ``model/gen_cases.py``
+from the reference model ``model/manama_eq_model.py`` and must not be edited
+by hand.
 They are regenerated with::
 
-   python3 model/gen_cases.py --taps 5 --out tests/cases
+   python3 model/gen_cases.py --taps 3 --out tests/cases
 
 and checked against the model with::
 
-   python3 model/manama_eq_model.py tests/cases/taps5/*/
+   python3 model/manama_eq_model.py tests/cases/taps3/*/
 
 Each folder ``taps<L>/<case>`` holds ``length.hex``, ``stim.hex``,
 ``expect.hex`` and ``ahb.hex`` in the format of the Manama-EQ reference model,
@@ -656,17 +972,17 @@ case       cycles  operations  content
 
 CONTENT = {
     "workload": "five announced bursts of four ONUs, one idle word apart",
-    "training": "400-word preamble on a two-tap channel, row read back",
-    "store": "plain row writes, snapshot reads, commits around a training",
+    "training": "two-tap channel over 400 words, small steps for every class",
+    "store": "commits and snapshots around a training, all-ones and zeros sets",
     "sequence": "same-ONU refresh, lost and replaced announcements, early end",
-    "pipeline": "slicer floor, saturation, 16-word preamble, idle gaps",
+    "pipeline": "slicer floor, 40-cycle gap after a training, accumulator limits",
     "reset_rx": "rx resets in payload, preamble and before traffic",
 }
 
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the bench vectors from the reference model.")
-    parser.add_argument("--taps", type=int, default=5)
+    parser.add_argument("--taps", type=int, default=3)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
     parser.add_argument("--cases", nargs="+", choices=CASES, default=list(CASES))
     parser.add_argument("--jobs", type=int, default=2)

@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gen_cases  # noqa: E402
 import manama_eq_model as eq  # noqa: E402
 
-SIZE = eq.Sizing(5)
+SIZE = eq.Sizing(3)
 
 
 class FlippedSign(eq.Model):
@@ -32,7 +32,7 @@ def small_case(rows, target=320, mu=(0, 15, 15), shift=5):
 
 def run(case, model=eq.Model):
     case.finish()
-    result = model(5).run(case.cycles, case.ops)
+    result = model(SIZE.taps).run(case.cycles, case.ops)
     assert not result.warnings, result.warnings
     return result
 
@@ -40,9 +40,10 @@ def run(case, model=eq.Model):
 # sizing
 
 def test_sizing_at_five_taps():
-    assert (SIZE.pre, SIZE.post, SIZE.coefs, SIZE.width) == (2, 2, 10, 12)
-    assert (SIZE.look_back, SIZE.look_ahead, SIZE.window, SIZE.extended) == (3, 2, 11, 29)
-    assert (SIZE.window * eq.SAMPLE_BITS, SIZE.y_bits, SIZE.grad_bus_bits) == (66, 26, 113)
+    size = eq.Sizing(5)
+    assert (size.pre, size.post, size.coefs, size.width) == (2, 2, 10, 12)
+    assert (size.look_back, size.look_ahead, size.window, size.extended) == (3, 2, 11, 29)
+    assert (size.window * eq.SAMPLE_BITS, size.y_bits, size.grad_bus_bits) == (66, 26, 113)
 
 
 @pytest.mark.parametrize("taps, width, pre, post, ahead", [(3, 12, 1, 1, 1), (4, 12, 1, 2, 1),
@@ -116,7 +117,7 @@ def test_slicer_sign_at_every_shift():
 
 def test_slicer_in_the_pipeline_case():
     case = gen_cases.pipeline(SIZE)
-    result = eq.Model(5).run(case.cycles, case.ops)
+    result = eq.Model(SIZE.taps).run(case.cycles, case.ops)
     first = result.bursts[0].first
     valid, soft = soft_at(result, first + eq.LATENCY)
     assert valid and soft == [-1, -1, 0, 0] * 6
@@ -180,26 +181,28 @@ def test_rx_reset_pulse():
 
 # training
 
-def r1(model=eq.Model):
-    case = gen_cases.training(SIZE)
-    result = model(5).run(case.cycles, case.ops)
+def r1(taps, model=eq.Model):
+    case = gen_cases.training(eq.Sizing(taps))
+    result = model(taps).run(case.cycles, case.ops)
     start, final = gen_cases.r1_figures(result, *case.notes["training"])
     assert final < start / 10, (start, final)
     return start, final
 
 
-def test_r1_convergence():
-    start, final = r1()
-    assert start > 250 and final < 25
+# the figures are required at 3 taps, and hold at 5 as well
+@pytest.mark.parametrize("taps", [3, 5])
+def test_r1_convergence(taps):
+    start, final = r1(taps)
+    assert start > 250 and final < 20
 
 
 def test_r1_check_fails_with_a_flipped_update():
     with pytest.raises(AssertionError):
-        r1(FlippedSign)
+        r1(3, FlippedSign)
 
 
 def test_update_descends_the_error():
-    model = eq.Model(5)
+    model = eq.Model(SIZE.taps)
     assert model.update(0, 100, 0) == -100
     assert model.update(0, 100, 2) == -25
     assert model.update(0, -1, 4) == 1
@@ -254,3 +257,77 @@ def test_early_freeze_drops_gradients_in_flight():
     assert result.store[17] == SIZE.pack_row(frozen)
     for word in range(second, second + 10):
         assert result.words[word].coefficients == rows[18]
+
+
+# accumulator limits
+
+def test_accumulator_split_matches_the_clamped_update():
+    rng = gen_cases.random.Random(3)
+    for step_bits in (11, 12, 18):
+        for _ in range(20000):
+            acc = rng.choice([eq.ACC_MIN + rng.randint(0, 5000), eq.ACC_MAX - rng.randint(0, 5000),
+                              rng.randint(eq.ACC_MIN, eq.ACC_MAX)])
+            step = rng.randint(-(1 << (step_bits - 1)), (1 << (step_bits - 1)) - 1)
+            assert gen_cases.accumulate(acc, step, step_bits) == eq.clamp(acc - step, eq.ACC_MIN, eq.ACC_MAX)
+
+
+def test_accumulator_faults_leave_the_limits_wrong():
+    assert gen_cases.accumulate(eq.ACC_MIN, 5, 11, "no_floor") > 0
+    assert gen_cases.accumulate(eq.ACC_MAX, -5, 11, "no_ceiling") < 0
+    assert gen_cases.accumulate(eq.ACC_MIN, -5, 11, "sticky_floor") == eq.ACC_MIN
+    assert gen_cases.accumulate(eq.ACC_MAX, 5, 11, "sticky_ceiling") == eq.ACC_MAX
+
+
+def test_pipeline_case_reaches_and_leaves_every_limit():
+    case = gen_cases.pipeline(SIZE)
+    assert gen_cases.missing_limits(SIZE.taps, case.cycles, case.ops) == []
+
+
+def test_limit_check_fails_on_a_case_without_limits():
+    case = gen_cases.sequence(SIZE)
+    assert len(gen_cases.missing_limits(SIZE.taps, case.cycles, case.ops)) == 4 * SIZE.coefs
+
+
+def test_gap_check():
+    case = gen_cases.pipeline(SIZE)
+    start = case.notes["gap"]
+    assert gen_cases.gap_after(case.cycles, start - 1) == 40
+    longer = case.cycles[:start] + [eq.Cycle()] + case.cycles[start:]
+    assert gen_cases.gap_after(longer, start - 1) == 41
+
+
+# small steps
+
+def test_small_steps_move_every_coefficient_and_the_check_sees_frozen_ones():
+    case = gen_cases.training(SIZE)
+    result = eq.Model(SIZE.taps).run(case.cycles, case.ops)
+    for first, preamble in case.notes["moving"]:
+        assert gen_cases.unmoved(result, first, preamble, SIZE) == []
+    # mu of 15 for the grouped and absolute-value classes holds them in the R1 burst
+    first, preamble = case.notes["training"]
+    assert gen_cases.unmoved(result, first, preamble, SIZE) == list(range(SIZE.taps, SIZE.coefs))
+
+
+# wrong models that the new vectors must expose
+
+def test_fault_models_without_a_fault_match_the_model():
+    case = gen_cases.pipeline(SIZE)
+    reference = gen_cases.signature(eq.Model(SIZE.taps).run(case.cycles, case.ops))
+    for model in (gen_cases.gradient_fault("sample", 9, 0, 0), gen_cases.accumulator_fault(99, "no_floor"),
+                  gen_cases.load_fault(99, 0, None)):
+        assert gen_cases.signature(model(SIZE.taps).run(case.cycles, case.ops)) == reference
+
+
+@pytest.mark.parametrize("builder, model", [
+    (gen_cases.pipeline, gen_cases.accumulator_fault(0, "no_floor")),
+    (gen_cases.pipeline, gen_cases.accumulator_fault(SIZE.taps + 1, "sticky_floor")),
+    (gen_cases.pipeline, gen_cases.accumulator_fault(SIZE.coefs - 1, "sticky_ceiling")),
+    (gen_cases.store, gen_cases.load_fault(0, 0, "zero")),
+    (gen_cases.store, gen_cases.load_fault(SIZE.coefs - 1, SIZE.width - 1, "one")),
+    (gen_cases.training, gen_cases.gradient_fault("pair", 0, 0, 2)),
+    (gen_cases.training, gen_cases.load_fault(0, 0, None, fraction=32)),
+])
+def test_new_cases_expose_wrong_models(builder, model):
+    case = builder(SIZE)
+    reference = gen_cases.signature(eq.Model(SIZE.taps).run(case.cycles, case.ops))
+    assert gen_cases.signature(model(SIZE.taps).run(case.cycles, case.ops)) != reference

@@ -1,7 +1,7 @@
 package eq_pkg;
 
   // sizing parameter, set from the first synthesis
-  parameter int LINEAR_TAPS = 5;
+  parameter int LINEAR_TAPS = 3;
 
   // stream
   parameter int SAMPLE_W = 6;

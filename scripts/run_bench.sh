@@ -68,8 +68,8 @@ for taps in "${taps_list[@]}"; do
     exit 1
   fi
 
-  if [ "$taps" = 5 ]; then
-    cases="tests/cases/taps5"
+  if [ -d "tests/cases/taps$taps" ]; then
+    cases="tests/cases/taps$taps"
   else
     python3 model/gen_cases.py --taps "$taps" --out "$work/cases" > "$work/gen_cases.log" 2>&1 || {
       echo "run_bench: vector generation for LINEAR_TAPS $taps failed, see $work/gen_cases.log" >&2

@@ -210,6 +210,7 @@ module manama_eq_tb;
 
   // generated traffic
   bit gen_rst_n = 1'b0;
+  longint rx_pulse_cycle = -1;
   bit gen_traffic = 1'b0;
   int gen_count = 0;
   bit gen_announce = 1'b0;
@@ -342,7 +343,7 @@ module manama_eq_tb;
       else line = {stim[0][167:166], 1'b0, stim[0][164:0]};
     end else begin
       line = '0;
-      line[167] = gen_rst_n;
+      line[167] = gen_rst_n && rx_cycle != rx_pulse_cycle;
       line[166] = gen_traffic && (gen_count % 40 >= 10);
       if (gen_traffic) gen_count++;
       else gen_count = 0;
@@ -385,6 +386,7 @@ module manama_eq_tb;
     if (!line[167]) begin
       model_set = '0;
       model_pending = 1'b0;
+      model_unannounced = 0;
     end else begin
       if (first_word) begin
         if (model_pending) begin
@@ -736,7 +738,7 @@ module manama_eq_tb;
       logic [167:0] line;
       line = (i < stream_length) ? stim[i][167:0] : '0;
       if (line[166] && !in_burst_previous || i == stream_length) begin
-        if (candidate_end >= 0 && i - candidate_end >= 40) survey_gap40++;
+        if (candidate_end >= 0 && i - candidate_end == 40 && i < stream_length) survey_gap40++;
         candidate_end = -1;
       end
       if (i == stream_length) break;
@@ -876,12 +878,14 @@ module manama_eq_tb;
                      slow_rate ? 5'h1F : 5'h00, status));
   endtask
 
-  task automatic wait_rate(input bit slow, output realtime seen);
+  task automatic wait_rate(input bit slow, output realtime seen, input bit watch_irq = 1'b0);
     logic [31:0] status;
     int polls;
     polls = 0;
     do begin
       ahb_read(ADDR_STATUS, status);
+      if (watch_irq && status[4:0] !== (slow ? 5'h1F : 5'h00) && ahb_irq === 1'b1)
+        fail($sformatf("ahb_irq high while STATUS[4:0] still reads %b", status[4:0]));
       polls++;
       if (polls > 200) begin
         fail($sformatf("STATUS[4:0] did not reach %b, last %b", slow ? 5'h1F : 5'h00, status[4:0]));
@@ -989,7 +993,7 @@ module manama_eq_tb;
                survey_announcements > 0 && survey_bursts > survey_announcements);
       "pipeline": begin
         report("16-word preamble and 40-cycle gap",
-               $sformatf("%0d bursts of a 16-word preamble and 27 words or more, %0d with 40 idle cycles or more after them",
+               $sformatf("%0d bursts of a 16-word preamble and 27 words or more, %0d followed by exactly 40 idle cycles and a burst",
                          survey_preamble16, survey_gap40),
                survey_preamble16 > 0 && survey_gap40 > 0);
         report("slicer values", $sformatf("%0d soft values of -1 and %0d of 0 compared", soft_count[15],
@@ -1179,6 +1183,167 @@ module manama_eq_tb;
            errors == errors_before);
   endtask
 
+  // hresetn falls in the cycle before the address phase, so the data phase sees the slave in reset
+  task automatic write_after_hresetn_fall(input logic [15:0] address, input logic [31:0] data);
+    hclk_drive_point();
+    hresetn = 1'b0;
+    hclk_sample_point();
+    hclk_drive_point();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    hclk_sample_point();
+    hclk_drive_point();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = data;
+    hclk_sample_point();
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("write to %h with hresetn low: hreadyout/hresp %b/%b, expected 1/0", address, ahb_hreadyout,
+                     ahb_hresp));
+    hclk_idle(4);
+    release_hresetn();
+  endtask
+
+  task automatic writes_into_hresetn();
+    logic [127:0] row;
+    int errors_before, onu;
+    errors_before = errors;
+    write_after_hresetn_fall(ADDR_RATE, {31'h0, ~slow_rate});
+    ahb_check(ADDR_RATE, {31'h0, slow_rate}, 32'hFFFF_FFFF, "RATE after a write whose data phase saw hresetn");
+    onu = 200;
+    row = pattern_row(onu, 2);
+    for (int w = 0; w < 3; w++) ahb_write(16'h2000 | 16'(onu << 4) | 16'(w << 2), row[32 * w +: 32]);
+    write_after_hresetn_fall(16'h2000 | 16'(onu << 4), ~row[31:0]);
+    ahb_write(16'h2000 | 16'(onu << 4) | 16'hC, row[127:96]);
+    store_model[onu] = row;
+    check_row(onu, row, "row committed after a staged write whose data phase saw hresetn");
+    report("writes whose data phase sees hresetn", "RATE write and staged word 0 write had no effect",
+           errors == errors_before);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input string what,
+                             output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      ahb_read(ADDR_STATUS, status);
+      polls++;
+    end while ((status & mask) !== value && polls < 100);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: STATUS expected %h under mask %h, got %h", what, value, mask, status));
+  endtask
+
+  // rx_rst_n falls so that the rx domain enters reset within a few ns of the start of the data
+  // phase: late enough that STATUS[8] is still clear there, early enough that the rx side never
+  // takes the request
+  task automatic write_into_rx_reset(input logic [15:0] address, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    realtime rx_period;
+    rx_period = bench_slow ? 2.0 * period_ns : period_ns;
+    hclk_drive_point();
+    fork
+      begin
+        #(2.0 * HCLK_NS - H_DRIVE_NS - 1.5 * rx_period);
+        gen_rst_n = 1'b0;
+      end
+    join_none
+    hclk_sample_point();
+    ahb_access(1'b1, address, data, 3'd2, unused, error);
+  endtask
+
+  task automatic rx_reset_accesses();
+    logic [31:0] status, train_cfg, soft_cfg, data;
+    bit error;
+    int errors_before;
+    errors_before = errors;
+    ahb_read(ADDR_TRAIN_CFG, train_cfg);
+    ahb_read(ADDR_SOFT_CFG, soft_cfg);
+
+    // refused with STATUS[8] set, back to back, then an hclk access
+    gen_rst_n = 1'b0;
+    wait_status(32'h100, 32'h100, "rx_rst_n low", status);
+    if (status[9] !== 1'b0) fail("STATUS[9] set with no rx request made");
+    ahb_access(1'b0, ADDR_TRAIN_CFG, 32'h0, 3'd2, data, error);
+    if (!error) fail("TRAIN_CFG read in rx reset: OKAY, expected ERROR");
+    ahb_access(1'b1, ADDR_SOFT_CFG, ~soft_cfg & 32'h1F, 3'd2, data, error);
+    if (!error) fail("SOFT_CFG write in rx reset: OKAY, expected ERROR");
+    ahb_access(1'b0, 16'h2000 | 16'(37 << 4), 32'h0, 3'd2, data, error);
+    if (!error) fail("row read in rx reset: OKAY, expected ERROR");
+    ahb_check(ADDR_ID, {16'h4D45, 8'(LINEAR_TAPS), 8'(COEF_W)}, 32'hFFFF_FFFF, "ID between refused rx accesses");
+    ahb_read(ADDR_STATUS, status);
+    if (status[9:8] !== 2'b01) fail($sformatf("STATUS[9:8] expected 01 after refused rx accesses, got %b", status[9:8]));
+    gen_rst_n = 1'b1;
+    wait_status(32'h300, 32'h0, "rx_rst_n high again", status);
+    ahb_check(ADDR_SOFT_CFG, soft_cfg, 32'hFFFF_FFFF, "SOFT_CFG after a write refused in rx reset");
+    report("rx accesses refused in rx reset",
+           "three back to back with ERROR at once, ID read OKAY after them, STATUS[9] clear, no effect",
+           errors == errors_before);
+
+    // a request caught by the rx reset is held until the reset ends
+    errors_before = errors;
+    write_into_rx_reset(ADDR_TRAIN_CFG, ~train_cfg & 32'h0FFF_FFFF, error);
+    if (!error) fail("TRAIN_CFG write caught by rx reset: OKAY, expected ERROR");
+    ahb_read(ADDR_STATUS, status);
+    if (status[9:8] !== 2'b11)
+      fail($sformatf("STATUS[9:8] expected 11 with a request caught by rx reset, got %b", status[9:8]));
+    ahb_access(1'b0, ADDR_TRAIN_CFG, 32'h0, 3'd2, data, error);
+    if (!error) fail("TRAIN_CFG read with the rx domain in reset: OKAY, expected ERROR");
+    wait_rx_cycles(24);
+    ahb_read(ADDR_STATUS, status);
+    if (status[9:8] !== 2'b11)
+      fail($sformatf("STATUS[9:8] expected 11 while the rx reset holds the request, got %b", status[9:8]));
+    gen_rst_n = 1'b1;
+    wait_status(32'h300, 32'h0, "request answered after the rx reset", status);
+    ahb_check(ADDR_TRAIN_CFG, train_cfg, 32'hFFFF_FFFF, "TRAIN_CFG after a write caught by rx reset");
+    report("request caught by rx reset",
+           "ERROR, STATUS[9] set through the reset and clear after it, the write not performed",
+           errors == errors_before);
+  endtask
+
+  // a one-cycle rx reset 1 to 16 rx cycles into a row read: the read ends with ERROR, or with OKAY
+  // and the new row, and the snapshot is one row or the other
+  task automatic rx_pulses_into_reads();
+    logic [127:0] old_row, new_row;
+    logic [95:0] words;
+    logic [31:0] data, status;
+    bit error;
+    int errors_before, refused;
+    errors_before = errors;
+    refused = 0;
+    old_row = pattern_row(40, 3);
+    new_row = pattern_row(41, 3);
+    write_row(40, old_row);
+    write_row(41, new_row);
+    for (int offset = 1; offset <= 16; offset++) begin
+      check_row(40, old_row, "row read before an rx reset pulse");
+      hclk_drive_point();
+      rx_pulse_cycle = rx_cycle + offset;
+      hclk_sample_point();
+      ahb_access(1'b0, 16'h2000 | 16'(41 << 4), 32'h0, 3'd2, data, error);
+      wait_rx_cycles(offset + 4);
+      wait_status(32'h300, 32'h0, "after an rx reset pulse", status);
+      for (int w = 1; w < 4; w++) begin
+        ahb_read(16'h2000 | 16'(41 << 4) | 16'(w << 2), words[32 * (w - 1) +: 32]);
+      end
+      if (!error && {words, data} !== new_row)
+        fail($sformatf("row read with an rx reset pulse %0d cycles in: OKAY with %h, expected %h", offset,
+                       {words, data}, new_row));
+      if (error && words !== old_row[127:32] && words !== new_row[127:32])
+        fail($sformatf("row read with an rx reset pulse %0d cycles in: words 1 to 3 %h match neither row", offset,
+                       words));
+      refused += error;
+      $display("INFO rx reset pulse %0d rx cycles into a row read: %s", offset, pick(error, "ERROR", "OKAY"));
+    end
+    rx_pulse_cycle = -1;
+    report("rx reset pulse during a row read",
+           $sformatf("16 offsets, %0d ended with ERROR, the others with OKAY and the new row", refused),
+           errors == errors_before);
+  endtask
+
   task automatic run_reset_h();
     string rate_label;
     logic [31:0] old_cfg, new_cfg, value;
@@ -1257,16 +1422,19 @@ module manama_eq_tb;
     report("transfers during hresetn and in cycle r+1", "OKAY with no effect", errors == errors_before);
 
     check_error_responses(old_cfg);
+    writes_into_hresetn();
 
     gen_stop();
     check_events("generated traffic");
+    rx_reset_accesses();
+    rx_pulses_into_reads();
     check_id_rate_status();
     report_generated({"through hresetn ", rate_label});
   endtask
 
   task automatic switch_rate(input bit to_slow, input bit irq_enabled);
     realtime effect, seen, limit;
-    logic [31:0] irq;
+    logic [31:0] irq, status;
     int errors_before;
     errors_before = errors;
     ahb_write(ADDR_IRQ, irq_enabled ? 32'h100 : 32'h0);
@@ -1276,7 +1444,14 @@ module manama_eq_tb;
     irq_high_samples = 0;
     ahb_write(ADDR_RATE, {31'h0, to_slow});
     effect = ahb_last_end;
-    wait_rate(to_slow, seen);
+
+    // IRQ[0] may only follow the acknowledges
+    ahb_read(ADDR_IRQ, irq);
+    ahb_read(ADDR_STATUS, status);
+    if (irq[0] === 1'b1 && status[4:0] !== (to_slow ? 5'h1F : 5'h00))
+      fail($sformatf("IRQ[0] set at once after the RATE write, before STATUS[4:0] showed the new rate (%b)",
+                     status[4:0]));
+    wait_rate(to_slow, seen, 1'b1);
     limit = 64.0 * 2.0 * period_ns + 5.0 * HCLK_NS;
     hclk_idle(4);
     ahb_read(ADDR_IRQ, irq);
@@ -1305,6 +1480,36 @@ module manama_eq_tb;
            errors == errors_before);
   endtask
 
+  // a RATE write that keeps the rate has all acknowledges equal at once
+  task automatic rewrite_rate();
+    logic [31:0] irq, status, status_after;
+    int polls, errors_before;
+    errors_before = errors;
+    ahb_write(ADDR_IRQ, 32'h100);
+    ahb_read(ADDR_STATUS, status);
+    ahb_write(ADDR_RATE, {31'h0, slow_rate});
+    polls = 0;
+    do begin
+      ahb_read(ADDR_IRQ, irq);
+      polls++;
+    end while (irq[0] !== 1'b1 && polls < 8);
+    if (irq[0] !== 1'b1) fail($sformatf("IRQ[0] not set within %0d reads of a RATE write that keeps the rate", polls));
+    if (ahb_irq !== 1'b1) fail("ahb_irq low with IRQ[0] and IRQ[8] set after a RATE write that keeps the rate");
+    ahb_check(ADDR_RATE, {31'h0, slow_rate}, 32'hFFFF_FFFF, "RATE after a write that keeps it");
+    ahb_read(ADDR_STATUS, status_after);
+    if (status_after[4:0] !== status[4:0])
+      fail($sformatf("STATUS[4:0] changed from %b to %b on a RATE write that keeps the rate", status[4:0],
+                     status_after[4:0]));
+    ahb_write(ADDR_IRQ, 32'h101);
+    ahb_read(ADDR_IRQ, irq);
+    if (irq[0] !== 1'b0 || ahb_irq !== 1'b0)
+      fail($sformatf("IRQ[0] or ahb_irq still set after the clear: IRQ %h, ahb_irq %b", irq, ahb_irq));
+    ahb_write(ADDR_IRQ, 32'h0);
+    report($sformatf("RATE write that keeps %s", pick(slow_rate, "12.5G", "25G")),
+           $sformatf("IRQ[0] set by read %0d, ahb_irq followed and cleared, STATUS[4:0] stayed %b", polls, status[4:0]),
+           errors == errors_before);
+  endtask
+
   task automatic run_rate_switch();
     deadline_ns = 40000.0;
     slow_rate = 1'b0;
@@ -1323,6 +1528,7 @@ module manama_eq_tb;
     gen_traffic = 1'b1;
     wait_rx_cycles(130);
     gen_stop();
+    rewrite_rate();
 
     switch_rate(1'b0, 1'b0);
     bench_slow = 1'b0;
@@ -1331,6 +1537,7 @@ module manama_eq_tb;
     gen_traffic = 1'b1;
     wait_rx_cycles(130);
     gen_stop();
+    rewrite_rate();
 
     check_events("generated traffic");
     check_id_rate_status();
