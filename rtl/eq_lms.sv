@@ -21,6 +21,7 @@ module eq_lms
   output logic [COEF_BUS_W-1:0]                     active_set,
 
   input  logic [SLICES-1:0][GRAD_BUS_W-1:0]         grad_sum,
+  input  logic [SLICES-1:0]                         grad_valid,
   output logic [SLICES-1:0][COEF_BUS_W-1:0]         coef_value,
   output logic [SLICES-1:0][SLICE_SYMBOLS-1:0]      train_symbol,
   output logic [SLICES-1:0]                         train_en
@@ -28,7 +29,6 @@ module eq_lms
 
   localparam int STAGES = 10;
   localparam int SYMBOL_STAGE = 4;
-  localparam int GRADIENT_STAGE = 8;
   localparam int SUM_STAGE = 9;
   localparam int UPDATE_STAGE = 10;
   localparam int GROUP_OFFSET = LINEAR_TAPS * LINEAR_GRAD_W;
@@ -127,10 +127,11 @@ module eq_lms
     end
   end
 
-  // gradient registers run only for training words
+  // gradient registers run only for training words. E2 loads when all four
+  // slices flag their sums, which their train_en made from the same tag
   eq_clock_gate u_gradient_gate (
     .clk       (clk),
-    .enable    (tag[GRADIENT_STAGE]),
+    .enable    (&grad_valid),
     .scan_en   (scan_en),
     .gated_clk (gradient_clk)
   );

@@ -50,11 +50,6 @@ package eq_pkg;
   parameter int ABS_GRAD_W = ABS_W + 3;
   parameter int GRAD_BUS_W = LINEAR_TAPS * LINEAR_GRAD_W + GROUP_TERMS * GROUP_GRAD_W + ABS_TERMS * ABS_GRAD_W;
 
-  // gradient sums of four slices
-  parameter int LINEAR_TOTAL_W = LINEAR_GRAD_W + 2;
-  parameter int GROUP_TOTAL_W = GROUP_GRAD_W + 2;
-  parameter int ABS_TOTAL_W = ABS_GRAD_W + 2;
-
   // onu store
   parameter int ONUS = 512;
   parameter int ONU_W = 9;

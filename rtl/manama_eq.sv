@@ -77,6 +77,7 @@ module manama_eq
   logic [SLICES-1:0][SLICE_SYMBOLS*SOFT_W-1:0]  soft_value;
   logic [SLICES-1:0]                            soft_valid;
   logic [SLICES-1:0][GRAD_BUS_W-1:0]            grad_sum;
+  logic [SLICES-1:0]                            grad_valid;
 
   // rx clock and reset
   eq_clock_mux u_clock_mux (
@@ -124,7 +125,7 @@ module manama_eq
     .soft_value     (soft_value[0]),
     .soft_valid     (soft_valid[0]),
     .grad_sum       (grad_sum[0]),
-    .grad_valid     (),
+    .grad_valid     (grad_valid[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[1:0]),
@@ -148,7 +149,7 @@ module manama_eq
     .soft_value     (soft_value[1]),
     .soft_valid     (soft_valid[1]),
     .grad_sum       (grad_sum[1]),
-    .grad_valid     (),
+    .grad_valid     (grad_valid[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[3:2]),
@@ -172,7 +173,7 @@ module manama_eq
     .soft_value     (soft_value[2]),
     .soft_valid     (soft_valid[2]),
     .grad_sum       (grad_sum[2]),
-    .grad_valid     (),
+    .grad_valid     (grad_valid[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[5:4]),
@@ -196,7 +197,7 @@ module manama_eq
     .soft_value     (soft_value[3]),
     .soft_valid     (soft_valid[3]),
     .grad_sum       (grad_sum[3]),
-    .grad_valid     (),
+    .grad_valid     (grad_valid[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (scan_in[7:6]),
@@ -222,6 +223,7 @@ module manama_eq
     .shadow_data   (shadow_data),
     .active_set    (active_set),
     .grad_sum      (grad_sum),
+    .grad_valid    (grad_valid),
     .coef_value    (coef_value),
     .train_symbol  (train_symbol),
     .train_en      (train_en)
