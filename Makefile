@@ -2,7 +2,7 @@ FLOW := python3 flow/lib/flow.py
 CHECK := python3 scripts/check_floorplan.py
 SWEEP_TAPS := 3 4 5 6 7
 
-.PHONY: all eq_slice manama_eq ci-place check-floorplan sweep clean-eq_slice clean-manama_eq
+.PHONY: all eq_slice manama_eq ci ci-model ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
 
 # both levels through placement, each with its timing report
 all: eq_slice manama_eq
@@ -51,3 +51,28 @@ clean-eq_slice:
 
 clean-manama_eq:
 	rm -rf build/manama_eq
+
+# the test command's steps, each counted, with the count as the last line
+CI_STEPS := ci-model ci-signoff-manama_eq ci-signoff-eq_slice ci-place ci-early-eq_slice ci-early-manama_eq
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider model
+
+ci-signoff-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-$*
+
+ci-early-eq_slice: ci-place
+	signoff run signoff/eq_slice.toml --early build/eq_slice/global_place.odb --out build/signoff-ci-early-eq_slice
+
+ci-early-manama_eq:
+	$(FLOW) manama_eq synth
+	signoff run signoff/manama_eq.toml --early build/manama_eq/synth.v --out build/signoff-ci-early-manama_eq

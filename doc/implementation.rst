@@ -8,7 +8,7 @@ two coefficient SRAMs. Both levels are timed at the slow corner (SS) in the
 mode ``func_25g`` against the constraints of that mode. This manual gives the
 flow, the floorplan of each level, the clocking plan, the power grid, and the
 sizes and margins with the measurements that they come from. Figures are at
-``LINEAR_TAPS`` = 5 unless stated.
+``LINEAR_TAPS`` = 3, the package's value, unless stated.
 
 Flow
 ----
@@ -24,7 +24,7 @@ A stage is redone when the hash of its inputs changes, and not when a date
 does. The inputs are the stage's script and the shared procedures, the
 setup values that these name, the constraints for a timed stage, the RTL for
 synthesis, the abstract of the slice for the top, the tool version, and the
-hash of the stage before. Kit files are taken as fixed. OpenROAD and ABC use
+hash of the stage before. Kit files are taken as fixed. OpenROAD runs with
 8 threads.
 
 ==============  ===========================================================
@@ -41,7 +41,7 @@ global_place    timing-driven global placement
 resize          design repair, then setup repair with ideal clocks
 detail_place    legalization and mirroring
 report          timing, cell counts, routability estimate and a picture
-abstract        LEF and Liberty view of the placed slice
+abstract        LEF of the placed slice, Liberty at SS, TT and FF
 check           the checks that CI needs, on a chosen database
 ==============  ===========================================================
 
@@ -93,9 +93,9 @@ mapping is done, so that the last stage of a synchronizer is
 ``stage_reg[1]`` and the enables of the mux are ``en_fast_reg`` and
 ``en_slow_reg``, not the names of the ports they drive.
 
-The counts at each allowed ``LINEAR_TAPS`` are in the run records. At L = 5
-the slice has 57,426 cells, of which 3,551 are flops, in 7,188 um2, and the
-top has 15,096 cells of its own with 3,188 flops.
+The counts at each allowed ``LINEAR_TAPS`` are in the run records. At L = 3
+the slice has 49,968 cells, of which 3,005 are flops, in 6,229 um2, and the
+top has 13,757 cells of its own with 2,908 flops.
 
 Scan flops
 ----------
@@ -108,22 +108,22 @@ flops (the mux enables) are not swapped.
 
 Until the chains are stitched, the ``SI`` pin of each scan flop is held on its
 own ``QN``. That adds the same load as a chain and needs no tie cells, where a
-tie to a constant would have put one net on 3,540 pins.
+tie to a constant would have put one net on 2,994 pins.
 
-========  ==========  ===========  ==================================
-level     scan flops  plain flops  plain by rule
-========  ==========  ===========  ==================================
-eq_slice  3,540       11           8 in the mux, 1 synchronizer, 2 falling
-manama_eq 3,165       23           8 in the mux, 13 synchronizers, 2 falling
-========  ==========  ===========  ==================================
+=========  ==========  ===========  =========================================
+level      scan flops  plain flops  kept plain
+=========  ==========  ===========  =========================================
+eq_slice   2,994       11           8 in the mux, 1 synchronizer, 2 falling
+manama_eq  2,885       23           8 in the mux, 13 synchronizers, 2 falling
+=========  ==========  ===========  =========================================
 
 Slice floorplan
 ---------------
 
 The core of the slice is sized from the cell area after scan replacement, at a
 utilization of 62%. Synthesis buffers are removed first, and repair puts back
-what placement needs. At L = 5 the cells take 7,197 um2, so the core is
-11,609 um2.
+what placement needs. At L = 3 the cells take 6,232 um2, so the core is
+10,051 um2.
 
 The width of the core is chosen so that four slices stacked north to south,
 with the top's columns and channels, make the top's 3:2 outline. With the
@@ -135,17 +135,18 @@ channels, margins and halos with the slices' margins. Setting the width to
 
 .. code-block:: text
 
-   w^2 + (C - 1.5 V) w - 6 A = 0,   w = 244.3 um,   A / w = 47.5 um
+   w^2 + (C - 1.5 V) w - 6 A = 0,   w = 226.9 um,   A / w = 44.3 um
 
-The core is then rounded to whole rows and sites.
+The height is then rounded up to whole rows, and the width to whole sites at
+that height.
 
 ====================  ==================================
 quantity              value
 ====================  ==================================
-core                  244.296 x 47.520 um, 176 rows
+core                  225.612 x 44.550 um, 165 rows
 margin to the die     0.540 um each side
-die                   245.376 x 48.600 um
-tap cells             801, and 352 at the row ends
+die                   226.692 x 45.630 um
+tap cells             751, and 330 at the row ends
 routing layers        M1 to M6 are the slice's, signals on M2 to M6
 ====================  ==================================
 
@@ -177,43 +178,43 @@ gap of 8 um for the pins of the eastern one.
 
 The channels between the slices carry the nets between the west column and
 the rest of the top, because the slices are closed to the top below M7. The
-flow counts these nets in the synthesized netlist (45 at L = 5) and shares
+flow counts these nets in the synthesized netlist (43 at L = 3) and shares
 them over the three channels and the two bands beyond the stack. Each takes
 its share on M4 and M6 at half use, between the halos of the two slices, and
 is rounded up to whole rows.
 
 The west column holds the ADC capture and window registers, with the clock
-mux and reset synchronizer. Its cells (227 um2) at 30% over the height of
-the stack need 3.9 um, so the minimum of 5 um applies. The east column holds
+mux and reset synchronizer. Its cells (219 um2) at 30% over the height of
+the stack need 3.8 um, so the minimum of 5 um applies. The east column holds
 a strip of 12 um along the slices for their port registers, then the SRAM
 pair with its gap and the western halo.
 
 ===================  =======================================================
 quantity             value
 ===================  =======================================================
-channel              2 x 1.0 um halo + 0.6 um for 9 nets, rounded to 2.70 um
+channel              2 x 1.0 um halo + 0.49 um for 9 nets, rounded to 2.70 um
 west column          5.022 um
 east column          12 + 2 + 2 x 16.72 + 8 = 55.44 um
-core                 305.856 x 204.660 um, margin 1.080 um
-die                  308.016 x 206.820 um, 1.49 to 1
-slices               x 6.102 um, y 156.06, 104.76, 53.46 and 2.16 um
-SRAMs                ``u_bank_0`` at (265.464, 121.5), ``u_bank_1`` at
-                     (290.196, 121.5)
-top cells            2,190 um2 on 8,881 um2 left free, 25%
+core                 287.172 x 192.780 um, margin 1.080 um
+die                  289.332 x 194.940 um, 1.48 to 1
+slices               x 6.102 um, y 147.15, 98.82, 50.49 and 2.16 um
+SRAMs                ``u_bank_0`` at (246.780, 109.620), ``u_bank_1`` at
+                     (271.512, 109.620)
+top cells            1,989 um2 on 8,144 um2 left free, 24%
 ===================  =======================================================
 
-=====  ===============================================================  ======
-edge   pins                                                             layer
-=====  ===============================================================  ======
-west   ``adc_sample`` beside the slice that takes each symbol, symbol   M4
-       0 to the north. ``rx_fast``, ``rx_slow``, ``scan_clk``,
+=====  =================================================================  =====
+edge   pins                                                               layer
+=====  =================================================================  =====
+west   ``adc_sample`` beside the slice that takes each symbol, symbol 0   M4
+       to the north. ``rx_fast``, ``rx_slow``, ``scan_clk``,
        ``rx_rst_n`` and ``adc_burst`` in the channel between slices 1
        and 2, at the middle of the edge
-north  ``mac_*``, ``hclk``, ``hresetn``, ``ahb_*``, west of the SRAMs  M5
-east   ``ldpc_soft`` in symbol order from the north, then               M4
-       ``ldpc_valid``, south of the SRAMs
-south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``            M5
-=====  ===============================================================  ======
+north  ``mac_*``, ``hclk``, ``hresetn`` and ``ahb_*``, west of the SRAMs  M5
+east   ``ldpc_soft`` in symbol order from the north, then ``ldpc_valid``  M4
+       south of the SRAMs
+south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``              M5
+=====  =================================================================  =====
 
 The top routes its signals on M2 to M7 and keeps M8 and M9 for power.
 
@@ -225,8 +226,9 @@ through its AND-OR gates and then ``scan_clk`` in test mode. The slice's clock
 pins sit at the middle of its west edge, and the top's clock pins at the
 middle of its own west edge, level with the channel between slices 1 and 2,
 so that the top's trunk to the four slices is short and even. Clock gates
-are the ``eq_clock_gate`` instances of the RTL (the datapath and gradient
-gates in each slice).
+are the ``eq_clock_gate`` instances of the RTL, two in each slice
+(``u_datapath_gate`` and ``u_gradient_gate``) and two in the LMS engine of
+the top (``u_lms/u_gradient_gate`` and ``u_lms/u_sum_gate``).
 
 Clocks are ideal up to detailed placement. The clock tree stage will build
 each level's tree from the output of its mux, the slice's inside its
@@ -256,25 +258,29 @@ Placement and repair are timed with the SS libraries of all three Vt
 flavours, the platform's wire estimates, and the mode's constraints
 (``func_25g``) for the level. The derates of 0.95 early and 1.05 late on cells
 and nets and the setup uncertainty of 30 ps come with the constraints, and
-the flow sets the same derates again. The slice's timing view is written
-without input drivers and with the SS corner alone loaded.
+the flow sets the same derates again. The slice's timing views are written
+without input drivers, each corner in an OpenROAD session of its own, so that
+a view carries that corner's delays alone. The top is placed with the SS
+view.
 
 ======================  ========  ========  ==========  ===========
 level                   WNS (ps)  TNS (ps)  cells       utilization
 ======================  ========  ========  ==========  ===========
-eq_slice, placed        -12.6     -145.3    65,247      70.1%
-manama_eq, placed       0         0         14,894      own cells
+eq_slice, placed        -16.1     -183.0    58,682      71.7%
+manama_eq, placed       0         0         13,545      own cells
 ======================  ========  ========  ==========  ===========
 
 The slice's target is a placed WNS no worse than -48 ps. Its worst path runs
-from a grouped regressor ``p(m)`` of stage S3 through the grouped product to
-the carry-save term register of stage S4, through 29 cells. Hold slack is
-not judged before the clock tree.
+from the delayed coefficient copy ``nonlinear_coef``, which feeds all six
+lanes through four buffers, to a grouped product register of stage S4,
+through 33 levels of logic. The top's worst setup slack is +163 ps. Hold
+slack is not judged before the clock tree.
 
 Open items
 ----------
 
 Scan stitching, the clock tree, hold repair, routing and the fast corner come
-in later stages. The global route in the report stage is an estimate that is
+in later stages. The ``scan_en`` net is not buffered yet, because case
+analysis holds it in the functional mode, so its tree comes with the chains. The global route in the report stage is an estimate that is
 not kept, and detailed routing has not been run, so no DRC count exists
 yet. The top is timed with the slice's placed view, whose clocks are ideal.

@@ -4,13 +4,13 @@ source $::env(FLOW_LIB)/common.tcl
 # would otherwise count into every arc. one corner is loaded, so that the
 # view carries that corner's delays alone
 set ::env(TIMING_MODEL) 1
+set timing_corner $::env(FLOW_CORNER)
 load_design
 read_constraints
 estimate_parasitics -placement
 
-# the top crosses the slice on M7 alone, so every layer up to M6 is
-# closed in the abstract over the core, those that the placed slice leaves
-# empty too. the margin outside the core keeps the pins open
+# the top crosses the slice on M7 alone, so every layer up to M6 is closed
+# in the abstract, those that the placed slice leaves empty too
 set core [[ord::get_db_block] getCoreArea]
 foreach layer {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
@@ -19,7 +19,9 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
 
 set views $build/abstract
 file mkdir $views
-write_abstract_lef -bloat_occupied_layers $views/$design.lef
+if {$timing_corner eq [lindex $abstract_corners 0]} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
 write_timing_model -library_name ${design}_[string tolower $timing_corner] $views/${design}_[string tolower $timing_corner].lib
 
 save_design

@@ -11,6 +11,7 @@ set synth_macro_libs {}
 set synth_corner SS
 set synth_vts {LVT RVT SLVT}
 set synth_clock_period 964.5
+# four times the input of a BUFx2, in fF, as the platform sets it
 set synth_abc_load 3.898
 
 # scan flops
@@ -21,9 +22,13 @@ set scan_chains 2
 # floorplan
 set core_utilization 62
 set core_margin 0.540
+
+# the top's width beside the slice cores, and its height beside the four of
+# them, both as its floorplan derives them, so that the top comes out at 3:2
 set top_aspect 1.5
 set top_side_columns 63.7
 set top_channels 16.6
+
 set signal_layers M2-M6
 set clock_layers M4-M6
 
@@ -34,7 +39,7 @@ set strap_pitch 5.4
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# taps
+# taps, checkerboarded every 25 um to keep every cell within 30 um of one
 set tap_distance 25
 set macro_halo 2.0
 
@@ -44,6 +49,7 @@ set timing_vts {LVT RVT SLVT}
 set derate_early 0.95
 set derate_late 1.05
 set slvt_limit 32
+set abstract_corners {SS TT FF}
 
 # placement
 set place_density 0.70

@@ -123,7 +123,7 @@ class Level:
         scripts = [self.script(stage), LIB / "platform.tcl"]
         if stage != "synth":
             scripts.append(LIB / "common.tcl")
-        # helpers that a script runs
+        # python scripts that the stage runs
         own = scripts[0].read_text() if scripts[0].exists() else ""
         scripts += [LIB / name for name in sorted(set(re.findall(r"FLOW_LIB\)/(\w+\.py)", own)))]
         return [(str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path),
@@ -252,22 +252,30 @@ class Runner:
             command = ["yosys", "-c", str(script)]
         else:
             command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)]
-        log = level.build / "logs" / f"{stage}.log"
-        print(f"[{level.name}] {stage}: running {os.path.relpath(script, ROOT)} (log {os.path.relpath(log, ROOT)})", flush=True)
-        start = time.time()
-        with open(log, "w") as handle:
-            process = subprocess.run(command, cwd=ROOT, env=env, stdout=handle,
-                                     stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
-        elapsed = time.time() - start
-        text = log.read_text(errors="replace")
-        problems = [line for line in text.splitlines()
-                    if any(pattern.search(line) for pattern in FAIL_PATTERNS)]
-        if process.returncode != 0 or problems or not partial.exists():
-            print("\n".join(text.splitlines()[-25:]))
-            for line in problems[:20]:
-                print(f"[{level.name}] {stage}: {line}")
-            sys.exit(f"[{level.name}] {stage}: failed after {elapsed:.0f} s "
-                     f"(exit {process.returncode}, {len(problems)} failing messages)")
+
+        # a stage with corners runs once for each, each corner in a session of its own
+        corners = level.setup.get(f"{stage}_corners", "").split() or [""]
+        for corner in corners:
+            suffix = f"_{corner}" if corner else ""
+            env["FLOW_CORNER"] = corner
+            partial.unlink(missing_ok=True)
+            log = level.build / "logs" / f"{stage}{suffix}.log"
+            print(f"[{level.name}] {stage}{suffix}: running {os.path.relpath(script, ROOT)} "
+                  f"(log {os.path.relpath(log, ROOT)})", flush=True)
+            start = time.time()
+            with open(log, "w") as handle:
+                process = subprocess.run(command, cwd=ROOT, env=env, stdout=handle,
+                                         stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
+            elapsed = time.time() - start
+            text = log.read_text(errors="replace")
+            problems = [line for line in text.splitlines()
+                        if any(pattern.search(line) for pattern in FAIL_PATTERNS)]
+            if process.returncode != 0 or problems or not partial.exists():
+                print("\n".join(text.splitlines()[-25:]))
+                for line in problems[:20]:
+                    print(f"[{level.name}] {stage}{suffix}: {line}")
+                sys.exit(f"[{level.name}] {stage}{suffix}: failed after {elapsed:.0f} s "
+                         f"(exit {process.returncode}, {len(problems)} failing messages)")
         partial.replace(output)
         level.stamp(stage).write_text(key + "\n")
         print(f"[{level.name}] {stage}: done in {elapsed:.0f} s", flush=True)

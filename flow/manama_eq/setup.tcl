@@ -14,6 +14,7 @@ set synth_macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_25
 set synth_corner SS
 set synth_vts {LVT RVT SLVT}
 set synth_clock_period 964.5
+# four times the input of a BUFx2, in fF, as the platform sets it
 set synth_abc_load 3.898
 
 # macros and their views
@@ -47,7 +48,7 @@ set power_strap_pitch 21.6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# taps
+# taps, checkerboarded every 25 um to keep every cell within 30 um of one
 set tap_distance 25
 set macro_halo 2.0
 
