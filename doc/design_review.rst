@@ -58,15 +58,16 @@ runs by their record in runs/.
      - The slice area was underestimated, so the outline did not close.
      - Serious
      - Flops counted apart, sizes replaced by the first synthesis.
-     - First synthesis record and the floorplan check in runs/
+     - runs ``synthesis_sweep`` and ``slice_placement``, and
+       ``scripts/check_floorplan.py`` on the placed slice and top
    * - R7
      - The SRAM pair left no room in the north-east corner for the port
        registers and the LMS engine.
      - Serious
      - East column of about 55 um with a 12 um strip along the slices, LMS,
        sequencer and AHB south of the SRAMs.
-     - Top floorplan and global placement record in runs/; global routing
-       of the top is not run yet
+     - run ``top_placement`` and ``scripts/check_floorplan.py``; the top's
+       global route was only estimated (no overflow) and not kept
    * - R8
      - Latency at the ports is 10 cycles, not 9.
      - Minor
