@@ -77,7 +77,8 @@
       "+test=reset_rx +rate=12g5",
       "+test=reset_h",
       "+test=reset_h +rate=12g5",
-      "+test=rate_switch"
+      "+test=rate_switch",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

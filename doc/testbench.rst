@@ -4,11 +4,12 @@ Top-level testbench
 The testbench ``manama_eq_tb`` drives one instance of ``manama_eq``, named
 ``dut``, through its ports alone and checks every output in every rx and hclk
 cycle. It never reaches inside the design and never writes files. Eight of
-the eleven runs replay the six vector cases of the reference model. The
-other three generate their own traffic and predict it with a kernel of the
-bench, written from *Manama-EQ specification*, section Samples and kernel.
-Each run is selected by plusargs and ends with ``BENCH PASS`` or
-``BENCH FAIL``.
+the twelve runs replay the six vector cases of the reference model. Three
+others generate their own traffic and predict it with a kernel of the bench,
+written from *Manama-EQ specification*, section Samples and kernel. The
+test_mode run replays the workload case and then generates traffic, with the
+design in test mode on ``scan_clk``. Each run is selected by plusargs and
+ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 Clocks and stimulus
 -------------------
@@ -30,8 +31,13 @@ Each rx cycle of the selected clock (rx_fast at 25G, rx_slow at 12.5G), the
 bench drives the rx inputs 0.1 ns after the rising edge and samples the
 outputs 0.1 ns before the next one. On hclk it drives 0.3 ns after the
 rising edge and samples 0.2 ns before the next. ``ahb_hready`` is tied to
-``ahb_hreadyout``, as on a bus with one slave. ``test_mode``, ``scan_en`` and
-``scan_in`` are held at 0.
+``ahb_hreadyout``, as on a bus with one slave. ``scan_en`` and ``scan_in``
+are held at 0, and so is ``test_mode`` in every run but test_mode.
+
+In the test_mode run, ``rx_fast``, ``rx_slow`` and ``hclk`` never toggle.
+The rx side and the AHB master of the bench both run on ``scan_clk``, with
+the same drive and sample offsets from its rising edge, so an rx cycle and
+an hclk cycle of the bench are both a ``scan_clk`` cycle there.
 
 The AHB master issues one transfer at a time. The address phase lasts one
 cycle, the write data follows in the data phase, and the master waits in the
@@ -62,7 +68,8 @@ rx outputs                             ``ldpc_valid`` and ``ldpc_soft`` equal th
                                        runs) in every compared cycle
 soft values while invalid              ``ldpc_soft`` is zero whenever ``ldpc_valid`` is low
 valid after an rx reset                ``ldpc_valid`` is low in a cycle *o* if ``rx_rst_n``
-                                       was low in any cycle from *o* - 12 to *o* - 3
+                                       was low in any cycle from *o* - 12 to *o* - 3, or
+                                       from *o* - 10 to *o* - 1 in test mode
 scan output                            ``scan_out`` is zero
 AHB idle                               outside a data phase, ``ahb_hreadyout`` is high and
                                        ``ahb_hresp`` is OKAY
@@ -79,7 +86,8 @@ responses                              every transfer ends with the response its
                                        expects
 registers at the end                   ``ID`` reads 0x4D45, ``LINEAR_TAPS`` and the
                                        coefficient width, ``RATE`` reads the run's rate,
-                                       ``STATUS[4:0]`` shows it and ``STATUS[8]`` is clear
+                                       ``STATUS[4:0]`` shows it (not in test mode) and
+                                       ``STATUS[8]`` is clear
 watchdog                               the run ends with ``BENCH FAIL`` when it outlasts
                                        its simulated time budget
 =====================================  =====================================================
@@ -190,6 +198,42 @@ rate_switch
   within eight reads of ``IRQ``, ``ahb_irq`` must follow it, and
   ``STATUS[4:0]`` must not change.
 
+Test mode run
+-------------
+
+In test mode the clock mux of the top and of every slice, and the test mux
+of the hclk domain, select ``scan_clk``, and the reset synchronizers are
+bypassed. The run holds ``test_mode`` at 1 and ``scan_en`` at 0 from time
+zero, so the design works as in capture on the test clock. It must show no
+edge on ``rx_fast``, ``rx_slow`` or ``hclk`` at the end.
+
+The specification states that the synchronizers are bypassed, but not the
+reset timing that results. The bench takes the plain reading that a reset
+then acts in the cycle in which the pin is low. A transfer in cycle *q* is
+accepted when ``rx_rst_n`` is high in cycle *q*, and an rx reset in cycle
+*q* clears ``ldpc_valid`` from cycle *q* + 1.
+
+The run first replays the workload case as the 25G vector run does, with
+its power-up reset, AHB programming and stream all on ``scan_clk``. The
+expected lines hold unchanged in test mode, because the case has no
+transfer in the two cycles after its rx reset ends. Every compared line
+must match, and the first valid output of each burst must come exactly 10
+cycles after its first word.
+
+Generated traffic follows, with a set loaded from a row of the lower bank
+and the bench kernel predicting every cycle. In the middle of a burst,
+``rx_rst_n`` is held low for one cycle and later for six, and the burst is
+still high when it rises in cycle *r*. Each time, ``ldpc_valid`` must be
+high in the cycle in which ``rx_rst_n`` falls, low from the next cycle to
+cycle *r* + 9, and high in cycle *r* + 10 with the word of cycle *r*. With
+the synchronizers in the path it would stay high for two more cycles after
+the fall and return two cycles later. The resets clear the active set, so
+the words after them come out valid with zero soft values until a set from
+a row of the upper bank is loaded for the last bursts. At the end,
+``EVENTS`` must count the unannounced bursts since the last rx reset.
+``STATUS[4:0]`` is not checked, because the mux enables have no reset and
+their clocks never run.
+
 Runs
 ----
 
@@ -219,6 +263,9 @@ test=reset_h +rate=12g5      the same at 12.5G, with RATE kept                 R
 test=rate_switch             25G to 12.5G and back, completion time,           R15
                              IRQ[0] and ``ahb_irq``, a RATE write that
                              keeps the rate
+test=test_mode               workload vectors and generated traffic on         R8, R13
+                             ``scan_clk`` alone, rx resets without the
+                             synchronizer delay
 ===========================  ================================================  ============
 
 Every run covers R13. The sweep of ``LINEAR_TAPS`` from 3 to 7 covers R12.
@@ -238,14 +285,14 @@ Running
 -------
 
 ``scripts/run_bench.sh`` builds the bench with Verilator and runs all
-eleven runs, printing one line per run and exiting with a non-zero status on
+twelve runs, printing one line per run and exiting with a non-zero status on
 any failure. Its arguments are the values of ``LINEAR_TAPS`` to run, 3 to 7
 by default. For each value it copies the sources listed in ``design.json``
 to ``build/bench/taps<L>/src``, edits ``LINEAR_TAPS`` in the copy of
 ``eq_pkg``, and for values other than 3 generates the vectors with
 ``model/gen_cases.py`` into ``build/bench/taps<L>/cases``. One value takes
-about three minutes, nearly all of it in the C++ build. The eleven runs take
-about one second together.
+about three minutes, nearly all of it in the C++ build. The twelve runs take
+a little over one second together, a third of it in the test_mode run.
 
 The bench was shown to fail on bad input. One soft bit flipped in a valid
 line of the workload ``expect.hex`` gave ``BENCH FAIL`` at that stream
@@ -254,6 +301,17 @@ the run with ``BENCH FAIL``. The AHB and rx checkers were also shown to fail
 against a behavioural stand-in of the design with a one-cycle ERROR, a soft
 value left on while invalid, a wrong coefficient sign, ``RATE`` cleared by
 ``hresetn`` alone and a configuration cleared by ``hresetn``.
+
+The test_mode run was shown to fail on bad input as well. Workload
+expectations moved one line later, as for a latency of 11 cycles, gave
+``BENCH FAIL`` at the first valid output (stream cycle 737), and so did one
+soft bit flipped in that line. A copy of the bench that kept the
+synchronizer timing in test mode failed in the cycle after each rx reset
+fell and again ten cycles after each rise. A copy that held the
+``test_mode`` port of the design at 0 failed from the first valid output on.
+The rx reset checks also failed when the resets were first placed too early
+in a burst, with no valid word ten cycles before the fall, because such a
+check cannot run.
 
 The vectors and checks for the training loop and the AHB corner cases were
 shown to fail against copies of the design at 3 taps with one fault each.
@@ -286,6 +344,9 @@ Limits
 * The 450 ps minimum phase of the clock mux output during a switch cannot
   be seen at the ports and is not checked here.
 * Verilator is a two-state simulator, so the X check has no effect in it.
+* In the test_mode run the AHB master waits two cycles after ``hresetn``
+  rises, as in the other runs, so the test-mode timing of ``hresetn`` is
+  not probed. ``scan_out`` is checked only with ``scan_en`` at 0.
 * The rows written by the generated runs have zeros in the reserved bits,
   so the bench does not depend on whether the store keeps them.
 * A one-cycle rx reset that the hclk synchronizer misses, and that ends

@@ -17,6 +17,7 @@ runs=(
   "+test=reset_h"
   "+test=reset_h +rate=12g5"
   "+test=rate_switch"
+  "+test=test_mode"
 )
 period_ns=0.9645
 run_timeout=60

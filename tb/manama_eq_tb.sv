@@ -30,6 +30,7 @@ module manama_eq_tb;
   localparam real HCLK_PHASE_NS = 0.371;
   localparam real H_DRIVE_NS = 0.3;
   localparam real H_SAMPLE_NS = 0.2;
+  localparam real SCAN_NS = 10.0;
 
   // ports
   logic rx_fast = 1'b0;
@@ -106,6 +107,13 @@ module manama_eq_tb;
   bit slow_rate = 1'b0;
   real period_ns = 0.9645;
 
+  // test mode runs the rx and AHB sides on scan_clk, with the reset synchronizers bypassed
+  bit test_clocking = 1'b0;
+  bit run_started = 1'b0;
+  int reset_sync_cycles = 2;
+  realtime ahb_period_ns = HCLK_NS;
+  wire ahb_clock = test_clocking ? scan_clk : hclk;
+
   // failures
   int errors = 0;
   realtime deadline_ns = 20000.0;
@@ -157,6 +165,7 @@ module manama_eq_tb;
     forever begin
       half++;
       #(half * period_ns / 2.0 - $realtime);
+      if (test_clocking) continue;
       if (half % 2 == 1) begin
         rx_fast = 1'b1;
         rx_slow = ~rx_slow;
@@ -166,10 +175,10 @@ module manama_eq_tb;
     end
   end
 
-  initial begin : ahb_clock
+  initial begin : fabric_clock
     #(HCLK_PHASE_NS);
     forever begin
-      hclk = 1'b1;
+      if (!test_clocking) hclk = 1'b1;
       #(HCLK_NS / 2.0);
       hclk = 1'b0;
       #(HCLK_NS / 2.0);
@@ -178,10 +187,18 @@ module manama_eq_tb;
 
   initial begin : shift_clock
     forever begin
-      #(5.0);
+      #(SCAN_NS / 2.0);
       scan_clk = ~scan_clk;
     end
   end
+
+  // edges of the functional clocks, which the test mode run keeps stopped
+  longint rx_fast_edges = 0;
+  longint rx_slow_edges = 0;
+  longint hclk_edges = 0;
+  always @(posedge rx_fast) rx_fast_edges++;
+  always @(posedge rx_slow) rx_slow_edges++;
+  always @(posedge hclk) hclk_edges++;
 
   // rx stimulus state
   bit bench_slow = 1'b0;
@@ -211,6 +228,8 @@ module manama_eq_tb;
   // generated traffic
   bit gen_rst_n = 1'b0;
   longint rx_pulse_cycle = -1;
+  longint rx_low_from = -1;
+  longint rx_low_until = -1;
   bit gen_traffic = 1'b0;
   int gen_count = 0;
   bit gen_announce = 1'b0;
@@ -230,6 +249,7 @@ module manama_eq_tb;
   bit hist_burst [HISTORY];
   bit hist_valid [HISTORY];
   logic [127:0] hist_set [HISTORY];
+  bit hist_output_valid [HISTORY];
 
   // statistics
   longint compared_cycles = 0;
@@ -343,7 +363,7 @@ module manama_eq_tb;
       else line = {stim[0][167:166], 1'b0, stim[0][164:0]};
     end else begin
       line = '0;
-      line[167] = gen_rst_n && rx_cycle != rx_pulse_cycle;
+      line[167] = gen_rst_n && rx_cycle != rx_pulse_cycle && !(rx_cycle >= rx_low_from && rx_cycle < rx_low_until);
       line[166] = gen_traffic && (gen_count % 40 >= 10);
       if (gen_traffic) gen_count++;
       else gen_count = 0;
@@ -369,8 +389,13 @@ module manama_eq_tb;
 
     rst_history = {rst_history[14:0], line[167]};
     if (!line[167] && first_reset_cycle < 0) first_reset_cycle = rx_cycle;
-    accepted = rst_history[1] && rst_history[2];
-    accepted_previous = rst_history[2] && rst_history[3];
+    if (reset_sync_cycles == 0) begin
+      accepted = rst_history[0];
+      accepted_previous = rst_history[1];
+    end else begin
+      accepted = rst_history[1] && rst_history[2];
+      accepted_previous = rst_history[2] && rst_history[3];
+    end
     valid = line[166] && accepted;
 
     if (use_vectors && stream_running) begin
@@ -407,6 +432,13 @@ module manama_eq_tb;
     hist_set[slot] = model_set;
   endtask
 
+  // rx_rst_n low in any cycle from first to last cycles before the current one
+  function automatic bit rx_low_within(int first, int last);
+    for (int i = first; i <= last; i++)
+      if (!rst_history[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic check_rx();
     logic [127:0] expected;
     logic [119:0] expected_soft;
@@ -424,9 +456,10 @@ module manama_eq_tb;
         r13_failures++;
         fail($sformatf("rx cycle %0d: ldpc_soft expected 0 while ldpc_valid is low, got %h", rx_cycle, ldpc_soft));
       end
-      if (ldpc_valid !== 1'b0 && rst_history[12:3] != 10'h3FF) begin
+      if (ldpc_valid !== 1'b0 && rx_low_within(1 + reset_sync_cycles, LATENCY + reset_sync_cycles)) begin
         reset_valid_failures++;
-        fail($sformatf("rx cycle %0d: ldpc_valid expected low after rx_rst_n was low within 3 to 12 cycles before", rx_cycle));
+        fail($sformatf("rx cycle %0d: ldpc_valid expected low after rx_rst_n was low within %0d to %0d cycles before",
+                       rx_cycle, 1 + reset_sync_cycles, LATENCY + reset_sync_cycles));
       end
     end
 
@@ -477,7 +510,7 @@ module manama_eq_tb;
     if (!use_vectors && gen_checking && rx_cycle > LATENCY + 1) begin
       slot = int'(rx_cycle % HISTORY);
       word_slot = (slot + HISTORY - LATENCY) % HISTORY;
-      expected_valid = hist_valid[word_slot] && (rst_history[10:3] == 8'hFF);
+      expected_valid = hist_valid[word_slot] && !rx_low_within(1 + reset_sync_cycles, LATENCY);
       expected_soft = '0;
       if (expected_valid)
         expected_soft = equalize(hist_word[(word_slot + HISTORY - 1) % HISTORY], hist_word[word_slot],
@@ -493,6 +526,8 @@ module manama_eq_tb;
         for (int i = 0; i < 24; i++) soft_count[soft_symbol(expected_soft, i) + 16]++;
       end
     end
+
+    hist_output_valid[int'(rx_cycle % HISTORY)] = (ldpc_valid === 1'b1);
   endtask
 
   initial begin : rx_loop
@@ -503,11 +538,14 @@ module manama_eq_tb;
       hist_burst[i] = 1'b0;
       hist_valid[i] = 1'b0;
       hist_set[i] = '0;
+      hist_output_valid[i] = 1'b0;
     end
+    wait (run_started);
     forever begin
-      if (bench_slow) @(posedge rx_slow);
+      if (test_clocking) @(posedge scan_clk);
+      else if (bench_slow) @(posedge rx_slow);
       else @(posedge rx_fast);
-      cycle_ns = bench_slow ? 2.0 * period_ns : period_ns;
+      cycle_ns = rx_period_ns();
       #(RX_DRIVE_NS);
       drive_rx();
       #(cycle_ns - RX_DRIVE_NS - RX_SAMPLE_NS);
@@ -515,6 +553,11 @@ module manama_eq_tb;
       rx_cycle++;
     end
   end
+
+  function automatic realtime rx_period_ns();
+    if (test_clocking) return SCAN_NS;
+    return bench_slow ? 2.0 * period_ns : period_ns;
+  endfunction
 
   task automatic wait_rx_cycles(int count);
     longint target;
@@ -527,12 +570,12 @@ module manama_eq_tb;
   realtime ahb_last_end = 0.0;
 
   task automatic hclk_drive_point();
-    @(posedge hclk);
+    @(posedge ahb_clock);
     #(H_DRIVE_NS);
   endtask
 
   task automatic hclk_sample_point();
-    #(HCLK_NS - H_DRIVE_NS - H_SAMPLE_NS);
+    #(ahb_period_ns - H_DRIVE_NS - H_SAMPLE_NS);
   endtask
 
   task automatic hclk_idle(int count);
@@ -625,9 +668,9 @@ module manama_eq_tb;
     fail($sformatf("hclk cycle %0d: %s", hcycle, message));
   endfunction
 
-  always @(posedge hclk) begin : ahb_monitor
+  always @(posedge ahb_clock) begin : ahb_monitor
     bit address_phase, in_reset;
-    #(HCLK_NS - H_SAMPLE_NS);
+    #(ahb_period_ns - H_SAMPLE_NS);
     hcycle++;
     hresetn_history = {hresetn_history[2:0], hresetn};
     address_phase = ahb_hsel && ahb_htrans[1] && (ahb_hready === 1'b1);
@@ -870,12 +913,15 @@ module manama_eq_tb;
 
   task automatic check_id_rate_status();
     logic [31:0] status;
+    logic [31:0] mask;
     ahb_check(ADDR_ID, {16'h4D45, 8'(LINEAR_TAPS), 8'(COEF_W)}, 32'hFFFF_FFFF, "ID");
     ahb_check(ADDR_RATE, {31'h0, slow_rate}, 32'hFFFF_FFFF, "RATE kept");
     ahb_read(ADDR_STATUS, status);
-    if (status[4:0] !== (slow_rate ? 5'h1F : 5'h00) || status[8] !== 1'b0)
-      fail($sformatf("STATUS expected acknowledges %b and rx domain out of reset, got %h",
-                     slow_rate ? 5'h1F : 5'h00, status));
+    // the mux enables have no reset and their clocks never run in test mode, so the acknowledges are left out
+    mask = test_clocking ? 32'h100 : 32'h11F;
+    if ((status & mask) !== ({23'h0, 1'b0, 3'h0, slow_rate ? 5'h1F : 5'h00} & mask))
+      fail($sformatf("STATUS expected acknowledges %b and rx domain out of reset under mask %h, got %h",
+                     slow_rate ? 5'h1F : 5'h00, mask, status));
   endtask
 
   task automatic wait_rate(input bit slow, output realtime seen, input bit watch_irq = 1'b0);
@@ -918,12 +964,12 @@ module manama_eq_tb;
     load_case(folder);
     survey_stimulus();
     if (case_name == "training") prepare_training_trend();
-    deadline_ns = 200.0 + 40.0 * HCLK_NS + stream_length * 2.0 * period_ns * (slow_rate ? 2.0 : 1.0)
-                  + op_count * 100.0 * HCLK_NS;
-    rate_label = pick(slow_rate, "12.5G", "25G");
+    deadline_ns = 200.0 + 40.0 * ahb_period_ns + stream_length * 2.0 * rx_period_ns() * (slow_rate ? 2.0 : 1.0)
+                  + op_count * 100.0 * ahb_period_ns;
+    rate_label = test_clocking ? "in test mode" : pick(slow_rate, "12.5G", "25G");
 
     hresetn = 1'b0;
-    repeat (16) @(posedge hclk);
+    repeat (16) @(posedge ahb_clock);
     power_up_done = 1'b1;
     if (slow_rate) power_up_slow();
     stream_request = 1'b1;
@@ -961,9 +1007,12 @@ module manama_eq_tb;
         report({"latency ", rate_label},
                $sformatf("first burst %0d cycles, range %0d to %0d, %0d unpaired", latency_first, latency_min,
                          latency_max, latency_unpaired),
-               latency_first > 0 && latency_min == latency_max && latency_unpaired == 0);
-        $display("FIGURE symbols_per_cycle_%s %0.3f", pick(slow_rate, "12g5", "25g"), symbols);
-        $display("FIGURE latency_cycles %0d", latency_max);
+               latency_first > 0 && latency_min == latency_max && latency_unpaired == 0
+               && (!test_clocking || latency_max == LATENCY));
+        if (!test_clocking) begin
+          $display("FIGURE symbols_per_cycle_%s %0.3f", pick(slow_rate, "12g5", "25g"), symbols);
+          $display("FIGURE latency_cycles %0d", latency_max);
+        end
       end
       "training": begin
         string trend;
@@ -1071,7 +1120,7 @@ module manama_eq_tb;
     use_vectors = 1'b0;
     gen_rst_n = 1'b0;
     hresetn = 1'b0;
-    repeat (16) @(posedge hclk);
+    repeat (16) @(posedge ahb_clock);
     power_up_done = 1'b1;
     if (slow_rate) power_up_slow();
     else release_hresetn();
@@ -1544,6 +1593,78 @@ module manama_eq_tb;
     report_generated("at 25G, 12.5G and 25G again");
   endtask
 
+  // test mode: workload vectors, then generated traffic with rx resets in mid-burst
+  function automatic int slot_of(longint cycle);
+    return int'(cycle % HISTORY);
+  endfunction
+
+  task automatic rx_reset_in_burst(input int cycles);
+    longint fall, rise, first_low, last_low;
+    bit stimulus_ok, valid_at_fall, valid_at_rise;
+    do wait_rx_cycles(1); while (gen_count % 40 != 22);
+    fall = rx_cycle + 2;
+    rise = fall + cycles;
+    rx_low_from = fall;
+    rx_low_until = rise;
+    wait (rx_cycle > rise + LATENCY + 2);
+    rx_low_from = -1;
+    rx_low_until = -1;
+
+    // a valid word 10 cycles before the fall, and the burst still high when rx_rst_n rises
+    stimulus_ok = hist_valid[slot_of(fall - LATENCY)] && hist_burst[slot_of(rise)] && hist_burst[slot_of(rise - 1)];
+    valid_at_fall = hist_output_valid[slot_of(fall)];
+    valid_at_rise = hist_output_valid[slot_of(rise + LATENCY)];
+    first_low = -1;
+    last_low = -1;
+    for (longint cycle = fall; cycle <= rise + LATENCY; cycle++)
+      if (!hist_output_valid[slot_of(cycle)]) begin
+        if (first_low < 0) first_low = cycle;
+        last_low = cycle;
+      end
+    report($sformatf("rx reset of %0d %s in test mode", cycles, pick(cycles == 1, "cycle", "cycles")),
+           $sformatf("rx_rst_n low in cycles %0d to %0d, ldpc_valid %0d in the falling cycle, low in cycles %0d to %0d, %0d in cycle %0d",
+                     fall, rise - 1, valid_at_fall, first_low, last_low, valid_at_rise, rise + LATENCY),
+           stimulus_ok && valid_at_fall && first_low == fall + 1 && last_low == rise + LATENCY - 1 && valid_at_rise);
+  endtask
+
+  task automatic run_test_mode();
+    run_vectors("workload");
+
+    deadline_ns = $realtime + 40000.0;
+    gen_rst_n = 1'b1;
+    use_vectors = 1'b0;
+    wait_rx_cycles(LATENCY + 4);
+    compared_cycles = 0;
+    compared_valid = 0;
+    rx_mismatches = 0;
+    for (int i = 0; i < 32; i++) soft_count[i] = 0;
+    gen_checking = 1'b1;
+    gen_configure(9);
+    gen_load_set(100, 4);
+    gen_traffic = 1'b1;
+    wait_rx_cycles(60);
+    rx_reset_in_burst(1);
+    wait_rx_cycles(30);
+    rx_reset_in_burst(6);
+    wait_rx_cycles(30);
+    gen_stop();
+
+    // the resets cleared the active set, so a row of the upper bank is loaded for the last bursts
+    gen_load_set(400, 5);
+    gen_traffic = 1'b1;
+    wait_rx_cycles(100);
+    gen_stop();
+
+    check_events("generated traffic");
+    check_id_rate_status();
+    report_generated("in test mode");
+    report("ldpc_valid low after rx reset", $sformatf("%0d failures", reset_valid_failures), reset_valid_failures == 0);
+    report("functional clocks stopped",
+           $sformatf("%0d rx cycles and %0d AHB cycles on scan_clk, %0d edges on rx_fast, %0d on rx_slow, %0d on hclk",
+                     rx_cycle, hcycle, rx_fast_edges, rx_slow_edges, hclk_edges),
+           rx_cycle > 0 && hcycle > 0 && rx_fast_edges == 0 && rx_slow_edges == 0 && hclk_edges == 0);
+  endtask
+
   // run
   initial begin : main
     void'($value$plusargs("test=%s", test_name));
@@ -1551,6 +1672,14 @@ module manama_eq_tb;
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = $sformatf("tests/cases/taps%0d", LINEAR_TAPS);
     if (rate_name == "12g5") slow_rate = 1'b1;
     else if (rate_name != "25g") fail($sformatf("unknown rate %s", rate_name));
+    if (test_name == "test_mode") begin
+      if (slow_rate) fail("test_mode runs on scan_clk alone and has no 12.5G form");
+      test_clocking = 1'b1;
+      reset_sync_cycles = 0;
+      ahb_period_ns = SCAN_NS;
+      test_mode = 1'b1;
+    end
+    run_started = 1'b1;
     for (int i = 0; i < ONUS; i++) begin
       store_model[i] = '0;
     end
@@ -1560,6 +1689,7 @@ module manama_eq_tb;
       "workload", "training", "store", "sequence", "pipeline", "reset_rx": run_vectors(test_name);
       "reset_h": run_reset_h();
       "rate_switch": run_rate_switch();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (errors == 0) $display("BENCH PASS");
