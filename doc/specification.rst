@@ -286,7 +286,8 @@ clock and only while the other leg's enable, synchronized into it, is low. So
 every output phase is a whole phase of one input clock. The enables have no
 reset and keep following ``rate_sel`` while any reset is asserted, so a reset
 alone never changes the leg. ``rate_ack`` is 1 while the rx_slow leg is
-enabled. The hclk domain has a test mux of its own.
+enabled. The hclk domain has a test mux of its own, which also selects
+``scan_clk`` while ``test_mode`` is high.
 
 The rate is set by the register ``RATE``, which drives ``rate_sel`` of the top
 and all four slices. Software stops traffic (no burst, no announcement)
@@ -314,7 +315,9 @@ Each level takes ``rx_rst_n`` through its own two-flop synchronizer (the
 wrapper ``eq_reset_sync``) on its muxed clock, and the hclk side takes
 ``hresetn`` through one on hclk. Control registers have a synchronous reset
 and datapath registers have none. In test mode the synchronizers are
-bypassed.
+bypassed, so a transfer in cycle *q* is accepted when ``rx_rst_n`` is high in
+cycle *q* itself, and ``rx_rst_n`` low in cycle *q* clears ``ldpc_valid`` from
+cycle *q* + 1.
 
 A transfer on an rx port in cycle *q* (an ADC word or an announcement) is
 accepted when ``rx_rst_n`` was high in cycles *q* - 2 and *q* - 1. If
