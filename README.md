@@ -96,7 +96,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, used in place.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` with an empty HOME |
-| `make ci` | the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels (about 30 minutes on 8 threads) |
+| `make ci` | the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels (about 40 minutes on this machine) |
 | `make` | both levels through placement, with reports, the slice abstract and the floorplan checks |
 | `bash scripts/run_bench.sh 3 4 5 6 7` | the bench at every allowed `LINEAR_TAPS` |
 | `make sweep` | synthesis of both levels at every allowed `LINEAR_TAPS` |
