@@ -2,18 +2,59 @@ FLOW := python3 flow/lib/flow.py
 CHECK := python3 scripts/check_floorplan.py
 SWEEP_TAPS := 3 4 5 6 7
 
-.PHONY: all eq_slice manama_eq ci ci-model ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
+.PHONY: all eq_slice manama_eq manama_eq-early handoff signoff own-checks ci ci-model ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
 
-# both levels through placement, each with its timing report
+# both levels to GDS, each with its reports, and the slice's views
 all: eq_slice manama_eq
 
 eq_slice:
-	$(FLOW) eq_slice report abstract
-	$(CHECK) eq_slice
+	$(FLOW) eq_slice final report abstract gds handoff
+	$(CHECK) eq_slice --stage final
 
-manama_eq:
-	$(FLOW) manama_eq report
-	$(CHECK) manama_eq
+manama_eq: eq_slice
+	$(FLOW) manama_eq final report gds handoff
+	$(CHECK) manama_eq --stage final
+
+# the top through placement on the slice's placed views, before the slice
+# is routed
+manama_eq-early:
+	$(FLOW) manama_eq detail_place report --after detail_place --block-after detail_place
+
+# hand-off views of both levels in one folder
+HANDOFF := build/handoff
+handoff: all
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for level in eq_slice manama_eq; do \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
+	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef && \
+	  cp build/$$level/handoff/* $(HANDOFF)/ || exit 1; \
+	done
+	cp build/eq_slice/abstract/eq_slice.lef build/eq_slice/abstract/eq_slice_*.lib $(HANDOFF)/
+	ls -l $(HANDOFF)
+
+# every level rebuilt to GDS, then the sign-off and the project's own checks
+OWN_CHECKS := check-floorplan-final slvt-share clock-tree flat-timing scan-shift reset-sim rate-switch-SS rate-switch-FF
+signoff: handoff
+	@failed=0; \
+	for level in eq_slice manama_eq; do \
+	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level || failed=$$((failed + 1)); \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed=$$((failed + 1)); \
+	test $$failed -eq 0
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory own-$$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "missed: $$check"; fi; \
+	done; \
+	echo "$$passed passed, $$failed missed"; \
+	test $$failed -eq 0
+
+own-check-floorplan-final:
+	$(CHECK) eq_slice --stage final
+	$(CHECK) manama_eq --stage final
 
 # one stage and the stages before it, for example make eq_slice-floorplan
 eq_slice-%:

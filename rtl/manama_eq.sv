@@ -108,6 +108,8 @@ module manama_eq
   );
 
   // slices
+  // each slice's scan_in is driven by the end of a top chain segment once
+  // the flow has stitched the chains, and is held low until then
   eq_slice u_slice_0 (
     .rx_fast        (rx_fast),
     .rx_slow        (rx_slow),
@@ -128,8 +130,8 @@ module manama_eq
     .grad_valid     (grad_valid[0]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[1:0]),
-    .scan_out       ()
+    .scan_in        (2'b00),
+    .scan_out       (scan_out[1:0])
   );
 
   eq_slice u_slice_1 (
@@ -152,8 +154,8 @@ module manama_eq
     .grad_valid     (grad_valid[1]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[3:2]),
-    .scan_out       ()
+    .scan_in        (2'b00),
+    .scan_out       (scan_out[3:2])
   );
 
   eq_slice u_slice_2 (
@@ -176,8 +178,8 @@ module manama_eq
     .grad_valid     (grad_valid[2]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[5:4]),
-    .scan_out       ()
+    .scan_in        (2'b00),
+    .scan_out       (scan_out[5:4])
   );
 
   eq_slice u_slice_3 (
@@ -200,8 +202,8 @@ module manama_eq
     .grad_valid     (grad_valid[3]),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[7:6]),
-    .scan_out       ()
+    .scan_in        (2'b00),
+    .scan_out       (scan_out[7:6])
   );
 
   // training engine
@@ -324,7 +326,5 @@ module manama_eq
     .ldpc_valid (ldpc_valid)
   );
 
-  // chains are stitched by the flow
-  assign scan_out = '0;
 
 endmodule

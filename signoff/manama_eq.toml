@@ -39,6 +39,11 @@ stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched during placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a top chain segment hands over to a slice chain or passes from the hclk tree to the rx tree"
+
+[[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the slave ignores the AHB-Lite burst and protection signals"

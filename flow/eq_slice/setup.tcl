@@ -1,5 +1,5 @@
 set design eq_slice
-set stages {synth scan floorplan pins taps pdn global_place resize detail_place report abstract check}
+set stages {synth scan floorplan pins taps pdn global_place resize detail_place scan_chains clock groute route final report abstract check gds handoff}
 
 # synthesis
 set synth_sources [concat \
@@ -18,6 +18,13 @@ set synth_abc_load 3.898
 set scan_enable_port scan_en
 set scan_keep_patterns [list {u_clock_mux/*} {*stage_reg\[0\]}]
 set scan_chains 2
+
+# chains west and east, each in columns of 10 um up and down, and ended by
+# a gate that holds scan_out low outside shift
+set scan_split x
+set scan_column 10.0
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_gate_cell AND2x2_ASAP7_75t_R
 
 # floorplan
 set core_utilization 62
@@ -55,3 +62,23 @@ set abstract_corners {SS TT FF}
 set place_density 0.70
 set place_padding 1
 set setup_margin 0.0
+
+# clock tree, estimated on M5, whose resistance is a third of the platform's
+# clock wire figure. SLVT buffers keep the insertion under budget
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_cell_masters {
+  *u_clock_mux*u_fast_and AND2x4_ASAP7_75t_SL
+  *u_clock_mux*u_slow_and AND2x4_ASAP7_75t_SL
+  *u_clock_mux*u_rate_or OR2x4_ASAP7_75t_SL
+  *u_clock_mux*u_test_mux AO22x2_ASAP7_75t_SL
+  *u_icg ICGx4_ASAP7_75t_SL
+}
+set hold_margin 10.0
+
+# routing
+set route_adjustment 0.25
+
+# hand-off views, one session a mode
+set handoff_corners {func_25g func_12g5 shift}

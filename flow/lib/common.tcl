@@ -161,3 +161,41 @@ proc check_endpoints {{fatal 1}} {
     error "$count unconstrained endpoints"
   }
 }
+
+# the slow and fast corners together, for the stages that repair hold. a
+# block's fast view lies beside its slow one
+proc load_corners {} {
+  read_db $::env(FLOW_INPUT)
+  define_corners slow fast
+  foreach corner {slow fast} name {SS FF} {
+    foreach file [corner_libs $name $::timing_vts] {
+      read_liberty -corner $corner $file
+    }
+    foreach file [setup_value macro_libs] {
+      read_liberty -corner $corner $file
+    }
+    foreach block [setup_value blocks] {
+      read_liberty -corner $corner [string map [list _ss.lib _[string tolower $name].lib] $::env(FLOW_BLOCK_LIB_$block)]
+    }
+  }
+}
+
+# constraints once the tree is built: the port budgets then count from the
+# registers' mean arrival. scan_en is freed, so that the scan paths get
+# setup and hold repair in the same session as the mission paths
+proc read_built_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports [list $::scan_enable_port scan_in*]]
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
+# slack at each corner, in the log
+proc report_corners {label} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup %.1f ps, hold %.1f ps, tns %.1f ps" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -max -corner $corner]]
+  }
+}

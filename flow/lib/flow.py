@@ -16,21 +16,27 @@ LIB = ROOT / "flow" / "lib"
 
 # stages that write a database, in flow order
 CHAIN = ["synth", "scan", "floorplan", "pins", "macros", "taps", "pdn",
-         "global_place", "resize", "detail_place", "scan_chains", "clock",
-         "route", "eco"]
+         "global_place", "resize", "detail_place", "scan_chains", "clock", "groute",
+         "route", "eco", "final"]
 
 # stages that read the last database of the chain and write reports or views
-SIDE = ["report", "abstract", "check"]
+SIDE = ["report", "abstract", "check", "gds", "handoff"]
 
 # stages that read the constraints
-TIMED = {"global_place", "resize", "detail_place", "clock", "route", "eco",
-         "report", "abstract", "check"}
+TIMED = {"global_place", "resize", "detail_place", "clock", "groute", "route", "eco",
+         "report", "abstract", "check", "handoff"}
 
 # warnings that fail a stage, because they hide a wrong setup
 FAIL_PATTERNS = [
     re.compile(r"\[ERROR [A-Z]+-\d+\]"),
     re.compile(r"\[WARNING STA-\d+\].*\bnot found\b"),
     re.compile(r"\[WARNING (?:STA|ORD|ODB)-\d+\].*\b(?:unknown|no match|matches nothing)\b", re.I),
+]
+
+# the kit's fast views of a few cells split arcs that the slow views keep
+# whole, which the timer reports once for each arc when both are loaded
+KIT_PATTERNS = [
+    re.compile(r"\[WARNING STA-1111\] cell asap7sc7p5t_\w+_FF_nldm_\w+/\w+ \w+ -> \w+ timing group \w+ not found in cell asap7sc7p5t_\w+_SS_nldm_\w+/"),
 ]
 
 THREADS = os.environ.get("FLOW_THREADS", "8")
@@ -96,8 +102,12 @@ class Level:
         return setup
 
     def script(self, stage):
-        own = self.flow_dir / f"{stage}.tcl"
-        return own if own.exists() else LIB / f"{stage}.tcl"
+        for suffix in (".tcl", ".sh"):
+            own = self.flow_dir / f"{stage}{suffix}"
+            if own.exists():
+                return own
+        shell = LIB / f"{stage}.sh"
+        return shell if shell.exists() else LIB / f"{stage}.tcl"
 
     def output(self, stage):
         if stage == "synth":
@@ -152,9 +162,15 @@ class Level:
             else:
                 parts.append(f"{sdc}:{file_hash(sdc)}")
             parts.append(f"signoff sdc:{file_hash('/opt/signoff/sdc.tcl')}")
+        # stages ahead of the clock tree read a block's layout view alone, so
+        # that a block's timing views, which change with its clock tree and
+        # routing, restart the top from its clock tree
         for block in self.setup.get("blocks", "").split():
             if stage != "synth":
-                for view in runner.block_views(block):
+                views = runner.block_views(block)
+                if stage in CHAIN and CHAIN.index(stage) < CHAIN.index("clock"):
+                    views = views[:1]
+                for view in views:
                     parts.append(f"{view.name}:{file_hash(view)}")
         parent = self.upstream(stage)
         if parent:
@@ -197,7 +213,7 @@ class Runner:
                         "QT_QPA_PLATFORM": "offscreen"})
             if rtl_dir:
                 env["FLOW_RTL_DIR"] = str(rtl_dir)
-            after = self.args.after if name == self.args.level else None
+            after = self.args.after if name == self.args.level else self.args.block_after
             self.levels[name] = Level(name, flow_dir, build, rtl_dir, env, after)
         return self.levels[name]
 
@@ -250,6 +266,8 @@ class Runner:
         script = level.script(stage)
         if stage == "synth":
             command = ["yosys", "-c", str(script)]
+        elif script.suffix == ".sh":
+            command = ["bash", str(script)]
         else:
             command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)]
 
@@ -269,7 +287,8 @@ class Runner:
             elapsed = time.time() - start
             text = log.read_text(errors="replace")
             problems = [line for line in text.splitlines()
-                        if any(pattern.search(line) for pattern in FAIL_PATTERNS)]
+                        if any(pattern.search(line) for pattern in FAIL_PATTERNS)
+                        and not any(pattern.search(line) for pattern in KIT_PATTERNS)]
             if process.returncode != 0 or problems or not partial.exists():
                 print("\n".join(text.splitlines()[-25:]))
                 for line in problems[:20]:
@@ -290,10 +309,20 @@ def main():
     parser.add_argument("--build", help="build folder of the level")
     parser.add_argument("--flow-dir", help="folder of the level's setup and scripts")
     parser.add_argument("--after", help="stage whose database a report or check reads")
+    parser.add_argument("--restamp", action="store_true",
+                        help="take the named stages' present outputs as made from the present inputs, "
+                             "after an edit that cannot change them")
+    parser.add_argument("--block-after", help="stage whose database the blocks' views are written from")
     args = parser.parse_args()
     runner = Runner(args)
     level = runner.level(args.level)
     for stage in args.stages:
+        if args.restamp:
+            if not level.output(stage).exists():
+                sys.exit(f"{level.name}: {stage} has no output to restamp")
+            level.stamp(stage).write_text(level.key(stage, runner) + "\n")
+            print(f"[{level.name}] {stage}: restamped")
+            continue
         runner.run(level, stage, force=args.force)
 
 

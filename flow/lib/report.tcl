@@ -1,10 +1,20 @@
 source $::env(FLOW_LIB)/common.tcl
 
 load_design
-read_constraints
-estimate_parasitics -placement
-
 set stage [file rootname [file tail $::env(FLOW_INPUT)]]
+set built [expr {$stage in {clock groute route eco final}}]
+if {$built} {
+  set ::clock_tree_built 1
+}
+read_constraints
+if {$built} {
+  set_propagated_clock [all_clocks]
+}
+switch $stage {
+  final { read_spef $build/final.spef }
+  groute - route - eco { estimate_parasitics -global_routing }
+  default { estimate_parasitics -placement }
+}
 set prefix $reports/${stage}_$timing_corner
 
 # timing in the main mode
@@ -38,7 +48,7 @@ close $handle
 set counts [dict create cells 0 flops 0 scan_flops 0 LVT 0 RVT 0 SLVT 0 buffers 0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match TAPCELL* $master] || [[$inst getMaster] isBlock]} {
+  if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master] || [[$inst getMaster] isBlock]} {
     continue
   }
   dict incr counts cells
@@ -59,7 +69,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set slvt_share [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]
 set core [core_area]
-set area [cell_area]
+set area 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
 set macro_area 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -72,7 +88,9 @@ set utilization [expr {100.0 * ($area + $macro_area) / $core}]
 # routability estimate, not kept
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set overflow NA
-if {![catch {global_route -allow_congestion -verbose -congestion_report_file ${prefix}_congestion.rpt} message]} {
+if {$stage in {groute route eco final}} {
+  set overflow "see groute"
+} elseif {![catch {global_route -allow_congestion -verbose -congestion_report_file ${prefix}_congestion.rpt} message]} {
   set overflow 0
   if {[file exists ${prefix}_congestion.rpt]} {
     set overflow [regexp -all -line {^violation} [read [set congestion [open ${prefix}_congestion.rpt]]]]

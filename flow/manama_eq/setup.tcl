@@ -1,5 +1,5 @@
 set design manama_eq
-set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place report check}
+set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock groute route final report check gds handoff}
 set blocks {eq_slice}
 
 # synthesis, with the slice as a black box
@@ -25,6 +25,19 @@ set macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.
 set scan_enable_port scan_en
 set scan_keep_patterns [list {u_clock_mux/*} {*stage_reg\[0\]}]
 set scan_chains 8
+
+# segments north to south, each handed over to its slice chain through a
+# lockup latch and a gate on scan_en
+set scan_split y
+set scan_column 10.0
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_gate_cell AND2x2_ASAP7_75t_R
+set scan_handover {}
+foreach slice {0 1 2 3} {
+  foreach chain {0 1} {
+    lappend scan_handover [list u_slice_$slice "scan_in\[$chain\]"]
+  }
+}
 
 # floorplan
 set place_utilization 55
@@ -63,3 +76,35 @@ set slvt_limit 32
 set place_density 0.65
 set place_padding 1
 set setup_margin 0.0
+
+# clock tree. the sram clock pins are hung on the register tree afterwards
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_detached [list {u_store\/u_sram\/u_bank_0} clk {u_store\/u_sram\/u_bank_1} clk]
+set clock_cell_masters {
+  *u_clock_mux*u_fast_and AND2x4_ASAP7_75t_SL
+  *u_clock_mux*u_slow_and AND2x4_ASAP7_75t_SL
+  *u_clock_mux*u_rate_or OR2x4_ASAP7_75t_SL
+  *u_clock_mux*u_test_mux AO22x2_ASAP7_75t_SL
+  *u_icg ICGx4_ASAP7_75t_SL
+}
+set hold_margin 10.0
+
+# the root of the own rx tree is delayed to the slices' mean arrival, one
+# buffer of about 20 ps at a time
+# the slices' clock pins are balanced as plain sinks. the tree builder
+# would otherwise take the slices' views for their insertion delay, and
+# those hold the whole path to their outputs
+set clock_tree_args -no_insertion_delay
+set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+set clock_balance {u_clock_mux/u_test_mux/Y u_slice_*/rx_fast eq_slice_ss_latency.txt}
+set clock_delay_cell BUFx4_ASAP7_75t_SL
+set clock_balance_step 20.0
+set clock_balance_limit 16
+
+# routing
+set route_adjustment 0.25
+
+# hand-off views, one session a mode
+set handoff_corners {func_25g func_12g5 shift}

@@ -1,0 +1,253 @@
+source $::env(FLOW_LIB)/common.tcl
+
+load_corners
+read_constraints
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+
+# the sram clock pins come off the tree builder's nets, which would put them
+# on a macro tree of their own, clocked well ahead of the registers
+set detached {}
+foreach {name pin} [setup_value clock_detached] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name to detach"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  lappend detached [list $iterm $driver]
+  $iterm disconnect
+}
+
+# placement repair sees the ideal clock nets as data and may clone a clock
+# mux gate. each clone's loads go back to its original, so that one tree
+# starts at the mux
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.*u_clock_mux.*)$} [$inst getName] -> original]} {
+    continue
+  }
+  set twin [$block findInst $original]
+  if {$twin eq "NULL"} {
+    error "no original of the clone [$inst getName]"
+  }
+  foreach iterm [$twin getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set target [$iterm getNet]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $target
+        }
+      }
+    }
+  }
+  puts "clone [$inst getName] merged into $original"
+  odb::dbInst_destroy $inst
+}
+
+# the clock muxes' gates and the clock gates, hand-instantiated at the
+# smallest drive, are sized up to SLVT cells of the same footprint of pins
+set db [ord::get_db]
+foreach {pattern name} [setup_value clock_cell_masters] {
+  set master [$db findMaster $name]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      if {![$inst swapMaster $master]} {
+        error "[$inst getName] cannot take $name"
+      }
+      incr swapped
+    }
+  }
+  if {$swapped == 0} {
+    error "no clock cell matches $pattern"
+  }
+  puts "clock cells $pattern: $swapped to $name"
+}
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}[setup_value clock_tree_args]
+
+# the tree builder delays the clock mux's own flops on the raw clocks to the
+# registers' latency. they time the mux enables against the raw clock at the
+# mux gates, so their delay buffers are taken out again
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match {*u_clock_mux*} [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [net_driver $net]] ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    if {[string match delaybuf_* [$driver getName]]} {
+      dict set delays [$driver getName] $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+dict for {name buffer} $delays {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    set owner [$load getInst]
+    if {$owner eq $buffer} {
+      continue
+    }
+    if {![dict exists $delays [$owner getName]] && ![string match clkbuf_regs_* [$owner getName]]} {
+      error "delay buffer $name also clocks [$owner getName]"
+    }
+  }
+}
+dict for {name buffer} $delays {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load getInst] ne $buffer} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "delay buffers taken off the clock mux flops: [dict size $delays]"
+
+# the instance at the root of a tree leaf, through the tree's buffers
+proc tree_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# each sram clock pin hangs on the leaf net of the nearest register of its
+# own tree, through a buffer beside the pin, so that it is clocked with the
+# registers around it
+set hung 0
+foreach item $detached {
+  lassign $item iterm driver
+  set macro [$iterm getBBox]
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match {*DFF*} [[$inst getMaster] getName]] && ![string match {SDF*} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [tree_root $clock] ne $driver} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs([$box xMin] - [$macro xMin]) + abs([$box yMin] - [$macro yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $clock
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register on the tree of [[$iterm getInst] getName]"
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] clock_macro_buffer_$hung]
+  $buffer setLocation [expr {[$macro xMin] - [ord::microns_to_dbu 2.0]}] [$macro yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set net [odb::dbNet_create $block clock_macro_net_$hung]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  incr hung
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+read_built_constraints
+estimate_parasitics -placement
+report_clock_skew -setup
+report_corners "after the tree"
+report_checks -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $reports/clock_tree_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1 \
+  > $reports/clock_tree_hold.rpt
+
+# the top's own tree is delayed at its root until its registers are clocked
+# with the slices' registers, which sit behind the slices' own trees
+if {[setup_value clock_balance] ne ""} {
+  lassign $clock_balance root block_pins view
+  set handle [open [file join [file dirname $::env(FLOW_BLOCK_LIB_eq_slice)] $view]]
+  set inside [string trim [read $handle]]
+  close $handle
+  set root_net [get_full_name [get_nets -of_objects [get_pins $root]]]
+  for {set step 0} {$step < $clock_balance_limit} {incr step} {
+    set arrivals {}
+    foreach pin [get_pins $block_pins] {
+      dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+        if {$clock eq "rx_fast"} {
+          lappend arrivals [sta::time_sta_ui [dict get $corners slow]]
+        }
+      }
+    }
+    set slices [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+    set own [mean_clock_arrival rx_fast slow]
+    puts [format "balance step %d: slice registers at %.1f ps, own registers at %.1f ps" $step $slices $own]
+    if {$own >= $slices - $clock_balance_step / 2.0} {
+      break
+    }
+    insert_buffer -net $root_net -buffer_cell $clock_delay_cell \
+      -buffer_name clock_balance_$step -net_name clock_balance_net_$step
+    estimate_parasitics -placement
+  }
+}
+
+# the tree's buffers are legalized without the placement padding, which
+# would push every cell aside
+detailed_placement
+estimate_parasitics -placement
+
+# setup first, then hold at both corners with a margin for the route
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_corners "after repair"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $reports/clock_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > $reports/clock_hold.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+report_check_types -max_slew -max_capacitance -violators
+
+global_connect
+check_supplies
+save_design

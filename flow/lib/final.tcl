@@ -1,0 +1,23 @@
+source $::env(FLOW_LIB)/common.tcl
+
+load_design
+
+# filler and decap in the gaps, all thresholds
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies
+
+# hand-off views of the routed level
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_def $build/final.def
+save_design

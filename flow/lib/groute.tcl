@@ -1,0 +1,55 @@
+source $::env(FLOW_LIB)/common.tcl
+
+load_corners
+read_built_constraints
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+set prefix $reports/groute
+
+# setup repair can string dozens of buffers along a side load of a critical
+# net and then fail on that load. such chains lose their tail here, and the
+# repairs below size and clone instead of buffering
+proc remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  puts "buffers in chains: [llength $names]"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+}
+remove_buffer_chains
+detailed_placement
+
+global_route -congestion_report_file ${prefix}_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# repair against the routed estimate, then route the changed nets again
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corners "after repair"
+report_clock_skew -setup
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > ${prefix}_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > ${prefix}_hold.rpt
+
+check_placement -verbose
+global_connect
+check_supplies
+save_design
