@@ -45,7 +45,6 @@ module eq_slice
 
   logic [WINDOW_W-1:0]         window_s1;
   logic [COEF_BUS_W-1:0]       coef_e6;
-  logic [NONLINEAR_COEF_W-1:0] nonlinear_coef;
   logic [SLICE_SYMBOLS-1:0]    train_symbol_s5;
 
   logic [PASSED*SAMPLE_W-1:0]               sample_s2;
@@ -119,7 +118,6 @@ module eq_slice
   always_ff @(posedge datapath_clk) begin
     window_s1 <= win_sample;
     coef_e6 <= coef_value;
-    nonlinear_coef <= coef_e6[COEF_BUS_W-1:LINEAR_COEF_W];
   end
 
   always_ff @(posedge gradient_clk) begin
@@ -139,6 +137,13 @@ module eq_slice
   for (genvar symbol = 0; symbol < SLICE_SYMBOLS; symbol++) begin : g_lane
     logic [LINEAR_TAPS*SAMPLE_W-1:0] lane_sample;
     logic [GROUP_TERMS*GROUP_W-1:0]  lane_group_term;
+    (* keep *) logic [NONLINEAR_COEF_W-1:0] lane_nonlinear_coef;
+
+    // each lane takes its own copy of the delayed coefficients, which would
+    // otherwise fan out to every lane's multipliers from one register
+    always_ff @(posedge datapath_clk) begin
+      lane_nonlinear_coef <= coef_e6[COEF_BUS_W-1:LINEAR_COEF_W];
+    end
 
     for (genvar tap = 0; tap < LINEAR_TAPS; tap++) begin : g_tap
       assign lane_sample[tap*SAMPLE_W +: SAMPLE_W] = sample_s2[(LOOK_BACK+PRE_TAPS-FIRST+symbol-tap)*SAMPLE_W +: SAMPLE_W];
@@ -155,7 +160,7 @@ module eq_slice
       .linear_coef    (coef_e6[LINEAR_COEF_W-1:0]),
       .group_term     (lane_group_term),
       .abs_term       (abs_term_s3[symbol*ABS_TERMS*ABS_W +: ABS_TERMS*ABS_W]),
-      .nonlinear_coef (nonlinear_coef),
+      .nonlinear_coef (lane_nonlinear_coef),
       .train_bit      (train_symbol_s5[symbol]),
       .target         (target),
       .soft_shift     (soft_shift),

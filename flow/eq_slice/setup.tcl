@@ -7,6 +7,7 @@ set synth_sources [concat \
   flow/cells/eq_clock_gate.v flow/cells/eq_clock_mux.v \
   [lsort [glob rtl/eq_slice_*.sv]] rtl/eq_slice.sv]
 set synth_blackboxes {}
+set synth_keep_registers {*lane_nonlinear_coef}
 set synth_macro_libs {}
 set synth_corner SS
 set synth_vts {LVT RVT SLVT}

@@ -48,6 +48,13 @@ foreach module $synth_blackboxes {
 # one of their ports can still be told from the port
 yosys scratchpad -set flatten.separator /
 yosys setattr -mod -set keep_hierarchy 1 eq_sync* eq_reset_sync* eq_clock_mux* eq_clock_gate*
+# copies of a register that the RTL keeps apart, for fanout, are not merged
+if {[llength $synth_keep_registers] > 0} {
+  yosys proc
+  foreach pattern $synth_keep_registers {
+    yosys setattr -set keep 1 w:$pattern %ci1 t:\$dff %i
+  }
+}
 yosys synth -flatten -noabc -top $design -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 yosys chformal -remove
 

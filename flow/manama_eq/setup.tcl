@@ -10,6 +10,7 @@ set synth_sources [concat \
   rtl/eq_output.sv [lsort [glob rtl/eq_ahb*.sv]] \
   [lsort [glob rtl/eq_slice_*.sv]] rtl/eq_slice.sv rtl/manama_eq.sv]
 set synth_blackboxes {eq_slice}
+set synth_keep_registers {}
 set synth_macro_libs [list $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib]
 set synth_corner SS
 set synth_vts {LVT RVT SLVT}
