@@ -5,14 +5,13 @@ module eq_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_low;
-
-  // a falling-edge flop stands in for the latch of the kit's icg, so that
-  // every simulator sees the enable settled before the rising edge
-  always_ff @(negedge clk) begin
-    enable_low <= enable | scan_en;
-  end
-
-  assign gated_clk = clk & enable_low;
+  // the kit's latch-based gate itself, so that simulation and the netlist
+  // share one model of the enable's timing
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
 
 endmodule

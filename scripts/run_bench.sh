@@ -28,7 +28,7 @@ else
   taps_list=(3 4 5 6 7)
 fi
 
-# sources in the order of design.json, macro models after them
+# sources in the order of design.json, macro and cell models after them
 mapfile -t sources < <(python3 - <<'EOF'
 import json
 design = json.load(open("design.json"))
@@ -37,6 +37,8 @@ for name in design["files"]:
 for macro in design.get("macros") or []:
     for name in macro.get("model") or []:
         print(name)
+# the clock gate's kit cell, which the sign-off bench takes from the kit
+print("sim/icg_cell.v")
 EOF
 )
 if [ ${#sources[@]} -eq 0 ]; then

@@ -7,12 +7,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the test mux passes scan_clk to every register outside the clock mux, and
 # the reset synchronizer is bypassed
 set_case_analysis 1 [get_ports test_mode]
+# this mode shifts, so scan_en is held high. the scan outputs are gated by
+# scan_en and would otherwise time a path from the tester back to it
+set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 
 # every synchronous port, half the shift period each side
-set inputs [get_ports {win_sample[*] win_valid coef_value[*] train_symbol[*] train_en cfg_target[*] cfg_soft_shift[*] rx_rst_n scan_en scan_in[*]}]
+set inputs [get_ports {win_sample[*] win_valid coef_value[*] train_symbol[*] train_en cfg_target[*] cfg_soft_shift[*] rx_rst_n scan_in[*]}]
 set_input_delay {*}$tester -max 5000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 set outputs [get_ports {soft_value[*] soft_valid grad_sum[*] grad_valid scan_out[*]}]

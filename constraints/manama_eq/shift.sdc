@@ -7,12 +7,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the test muxes pass scan_clk to every register outside the clock muxes, in
 # the rx and hclk domains alike, and the reset synchronizers are bypassed
 set_case_analysis 1 [get_ports test_mode]
+# this mode shifts, so scan_en is held high. the scan outputs are gated by
+# scan_en and would otherwise time a path from the tester back to it
+set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 
 # every port but the clocks, half the shift period each side
-set inputs [get_ports {adc_sample[*] adc_burst mac_burst_start mac_onu_id[*] mac_preamble_len[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready rx_rst_n hresetn scan_en scan_in[*]}]
+set inputs [get_ports {adc_sample[*] adc_burst mac_burst_start mac_onu_id[*] mac_preamble_len[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready rx_rst_n hresetn scan_in[*]}]
 set_input_delay {*}$tester -max 5000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 set outputs [get_ports {ldpc_soft[*] ldpc_valid ahb_hreadyout ahb_hresp ahb_hrdata[*] ahb_irq scan_out[*]}]
