@@ -56,6 +56,26 @@ own-check-floorplan-final:
 	$(CHECK) eq_slice --stage final
 	$(CHECK) manama_eq --stage final
 
+own-slvt-share:
+	python3 scripts/slvt_share.py
+
+own-clock-tree:
+	python3 scripts/clock_tree.py
+
+own-flat-timing:
+	python3 scripts/flat_timing.py
+
+own-scan-shift:
+	python3 scripts/scan_shift.py eq_slice
+	python3 scripts/scan_shift.py manama_eq
+
+own-reset-sim:
+	python3 scripts/reset_sim.py eq_slice
+	python3 scripts/reset_sim.py manama_eq
+
+own-rate-switch-%:
+	python3 scripts/rate_switch.py --corner $*
+
 # one stage and the stages before it, for example make eq_slice-floorplan
 eq_slice-%:
 	$(FLOW) eq_slice $*

@@ -40,21 +40,36 @@ pdn             power grid and global connections
 global_place    timing-driven global placement
 resize          design repair, then setup repair with ideal clocks
 detail_place    legalization and mirroring
+scan_chains     scan chains stitched by location, lockup latches, gates
+clock           clock tree, then setup and hold repair at SS and FF
+groute          global route, then repair against the routed estimate
+route           detailed route
+eco             repair on extracted parasitics, with the touched nets
+                routed again
+final           filler and decap cells, extraction, netlist, SPEF, DEF
 report          timing, cell counts, routability estimate and a picture
-abstract        LEF of the placed slice, Liberty at SS, TT and FF
+abstract        LEF of the slice, Liberty at SS, TT and FF, one session each
 check           the checks that CI needs, on a chosen database
+gds             GDS streamed from the DEF with the cells' and slice's layouts
+handoff         pin order and the resolved SDC of each mode
 ==============  ===========================================================
 
-Scan stitching, the clock tree, routing and the ECO follow ``detail_place``
-in the same chain. Their stage names are reserved and each level has a clock
-tree and an ECO script that stops with an error until that stage is written.
+The stages from ``clock`` on time the slow (SS) and fast (FF) corners
+together in one session, and leave ``scan_en`` free, so that the scan paths
+get hold repair with the mission paths. The shift mode is not loaded there,
+because the constraints of one mode can't be replaced in an OpenSTA session
+once its ports have delays with a reference pin. ``report``, ``abstract`` and
+``handoff`` load one corner. The thread count of each stage is pinned in the
+setup (8, and 10 for ``route`` and ``eco``).
 
 ==========================  ==================================================
 make target                 result
 ==========================  ==================================================
-``make``                    both levels through placement, reports and checks
-``make eq_slice``           the slice, its reports, its abstract and checks
-``make manama_eq``          the top, its reports and checks
+``make``                    both levels to GDS, with reports and checks
+``make eq_slice``           the slice, its reports, abstract, GDS and checks
+``make manama_eq``          the top, its reports, GDS and checks
+``make handoff``            the hand-off views of both levels
+``make signoff``            both levels, the sign-off and the own checks
 ``make LEVEL-STAGE``        one stage and the stages before it
 ``make redo-LEVEL-STAGE``   one stage again, though nothing changed
 ``make ci-place``           the slice through global placement, then checks
@@ -108,7 +123,34 @@ flops (the mux enables) are not swapped.
 
 Until the chains are stitched, the ``SI`` pin of each scan flop is held on its
 own ``QN``. That adds the same load as a chain and needs no tie cells, where a
-tie to a constant would have put one net on 2,994 pins.
+tie to a constant would have put one net on 3,294 pins.
+
+The ``scan_chains`` stage stitches the placed flops. The slice's flops are
+split by x into a west and an east half, one chain each, and each half is
+walked in columns 10 um wide, up one column and down the next. The top's
+flops are split by y into eight segments from north to south, and segment k
+feeds slice k/2, chain k mod 2, so that the northern segments hand over to
+the northern slices. Within a segment the flops are grouped by clock tree
+(``hclk`` behind its test mux, or the rx clock behind ``u_clock_mux``, each
+through its clock gates), so that a segment changes tree once at most.
+
+Each change of tree gets a lockup latch (``DLLx1``, open while the launching
+clock is low) on the clock of the flop before it, and so does each handover
+from a top segment to a slice chain. The end of every slice chain and every
+top segment passes through an ``AND2`` with ``scan_en``, so that ``scan_out``
+and a slice's ``scan_in`` are low outside shift. Because ``SDFH`` has only
+``QN``, a chain inverts at every flop.
+
+=========  ======  =====================================  =======
+level      chains  flops in each                          lockups
+=========  ======  =====================================  =======
+eq_slice   2       1,647                                   0
+manama_eq  8       360 or 361 in the top segment, then     13
+                   1,647 in the slice chain
+=========  ======  =====================================  =======
+
+The stitching report (``reports/scan_chains.txt``) gives each chain's length.
+The chains are flushed by the scan shift simulation.
 
 =========  ==========  ===========  =========================================
 level      scan flops  plain flops  kept plain
@@ -230,11 +272,37 @@ are the ``eq_clock_gate`` instances of the RTL, two in each slice
 (``u_datapath_gate`` and ``u_gradient_gate``) and two in the LMS engine of
 the top (``u_lms/u_gradient_gate`` and ``u_lms/u_sum_gate``).
 
-Clocks are ideal up to detailed placement. The clock tree stage will build
-each level's tree from the output of its mux, the slice's inside its
-abstract, and the top's balanced to the clock latency that the slice's timing
-view gives. The mux cells stay in the case analysis of each mode (the
-``B`` pins of ``u_fast_and`` and ``u_slow_and``, and ``test_mode``).
+Clocks are ideal up to detailed placement. The mux cells stay in the case
+analysis of each mode (the ``B`` pins of ``u_fast_and`` and ``u_slow_and``,
+and ``test_mode``).
+
+Clock trees
+-----------
+
+The ``clock`` stage first sizes the mux gates and the clock gates up to SLVT
+cells of the same pins (AND2x4, OR2x4, AO22x2, ICGx4), since the RTL
+instantiates them at the smallest drive. The tree builder then works on SLVT
+buffers (BUFx4, BUFx8 and BUFx12f, with BUFx12f at the root) on a wire
+estimate of M5, whose resistance is about a third of the platform's clock
+wire figure. It balances every sink of a clock, which puts a delay chain in
+front of the mux's own synchronizers and enable flops on the raw clocks. The
+stage takes that chain out again, because those flops time the enables
+against the raw clock at the mux gates.
+
+At the top, the slices' clock pins are balanced as plain sinks of the raw
+clock trunk (``-no_insertion_delay``), because the tree builder would take
+their timing views' longest arcs for insertion delay. The root of the top's
+own rx tree is then delayed, one buffer at a time, until the mean arrival at
+the top's registers reaches the mean arrival at the slices' registers, which
+is the arrival at the slices' clock pins plus the mean latency inside the
+slice that the slice's abstract stage writes beside its SS view
+(``eq_slice_ss_latency.txt``). The SRAM clock pins are taken off before the
+tree is built, since the tree builder would clock them on a macro tree well
+ahead of the registers. Each is then driven by a BUFx4 beside the pin, which
+hangs two levels above the leaf of the nearest register of its own tree. The
+SRAMs are therefore clocked a little early, which spares hold buffers on
+their inputs (each input needs 50 ps of hold) and costs setup slack that the
+SRAM inputs have.
 
 Power grid
 ----------
@@ -275,6 +343,99 @@ from the delayed coefficient copy ``nonlinear_coef``, which feeds all six
 lanes through four buffers, to a grouped product register of stage S4,
 through 33 levels of logic. The top's worst setup slack is +163 ps. Hold
 slack is not judged before the clock tree.
+
+Measurements
+------------
+
+The sign-off runs time the top with the slice's Liberty view, so they see no
+path inside a slice, and they count clock latency and skew over the registers
+of one level at a time. Three scripts measure what that leaves out. They read
+the results of each level under ``build/`` and are run from the project root.
+Each exits with 0 on a pass, 1 on a miss against a budget, and 2 when it
+cannot measure, which includes a missing file, a session that fails, a
+constraint that matches nothing and a result line that it cannot read.
+OpenROAD and OpenSTA run with 4 threads, and every session has a log beside
+the results.
+
+====================================  ===========================================  =====================
+command                               measures                                     results
+====================================  ===========================================  =====================
+``python3 scripts/flat_timing.py``    setup and hold of the flat design            ``build/flat_timing``
+``python3 scripts/clock_tree.py``     clock insertion delay, skew and the spread   ``build/clock_tree``
+                                      of the port registers
+``python3 scripts/slvt_share.py``     threshold voltage shares of each netlist     printed
+====================================  ===========================================  =====================
+
+==================================================================  ==========
+budget                                                              limit
+==================================================================  ==========
+setup and hold slack of the flat design, every mode, SS and FF      0 ps
+insertion delay, slice clock pin to a slice flop                    350 ps
+insertion delay, top clock pin to any flop, through the slices      600 ps
+skew among the flops of a slice                                     80 ps
+spread of the port registers across the hierarchy                   100 ps
+SLVT cells among the standard cells of a level                      32%
+==================================================================  ==========
+
+Flat timing
+~~~~~~~~~~~
+
+The top's ``final.v`` and the slice's ``final.v`` are read as one
+hierarchical netlist, linked as ``manama_eq``, with the slice as a module and
+not as its timing view. The parasitics are joined first by
+``scripts/flat_spef.py`` into ``build/flat/manama_eq.spef``, which holds the
+top's nets and four copies of the slice's under ``u_slice_0`` to
+``u_slice_3``. A net that crosses a slice boundary is written as one network
+from the top's part and the slice's part, joined at the slice pin. OpenSTA
+loses the far part of such a net when each level's SPEF is read on its own
+with ``read_spef -path``, so the flat analysis never reads them that way.
+
+Each mode is timed at SS and at FF, one corner in a session, against the
+top's constraints of that mode with clocks propagated. The top's
+constraints hold the legs of the top's clock mux alone, so the script gives
+the mux of every slice the same values. A driver with loads and no
+parasitics stops the run. ``summary.csv`` has the worst slack and the total
+negative slack of setup and hold for each mode and corner, and
+``crossings.csv`` the worst paths that enter or leave a slice, with the
+partition at each end. Full path reports are written beside them. A slack
+below 0 ps is a miss, and ``--margin`` raises that limit.
+
+Clock tree
+~~~~~~~~~~
+
+The latency of a register is the arrival of its active clock edge, counted
+from the clock port, midway between the early and the late arrival under the
+mode's derates, as the sign-off tool counts it. It includes the
+port's input driver. The registers measured are the flops and latches behind
+the clock muxes. The mux's own flops run on the raw pin clocks and are left
+out, as are the clock gates and the pins of macros. Skew is the difference
+between the latest and the earliest register on one clock.
+
+Each level is measured alone at SS in every mode, from ``final.odb`` with its
+``final.spef``, or with ``--stage clock`` from ``clock.odb`` with the
+placement estimate and the clock wire layer of the level's setup. The top is
+read with the slice's SS view. The slice is held to its insertion delay and
+skew budgets, and the top's own registers to the top's insertion delay. A
+register whose clock path holds no buffer or inverter means that the tree is
+missing, and the script then stops with 2, as it does on every database
+before the clock tree stage.
+
+The flat design of the timing script is measured at SS and FF in every mode.
+The port registers are the registers that launch or capture a path through a
+data port of a slice, on either side of the boundary. The clock, reset and
+rate handshake ports are left out because they end in synchronizers, and the
+test ports because they hold one value or run at the shift period. The
+spread of the port registers' latencies is taken over the top and all four
+slices for each clock. The figures of the top and of each slice are listed
+too, and all of them go to ``summary.csv``.
+
+SLVT share
+~~~~~~~~~~
+
+Cells are counted by the threshold voltage in their names in each level's
+``final.v``. Tap, filler and decap cells and the macros are left out, and a
+cell without a threshold voltage in its name stops the count. The limit is
+the level's ``slvt_limit``.
 
 Open items
 ----------

@@ -1,5 +1,5 @@
 set design eq_slice
-set stages {synth scan floorplan pins taps pdn global_place resize detail_place scan_chains clock groute route final report abstract check gds handoff}
+set stages {synth scan floorplan pins taps pdn global_place resize detail_place scan_chains clock groute route eco final report abstract check gds handoff}
 
 # synthesis
 set synth_sources [concat \
@@ -77,9 +77,20 @@ set clock_cell_masters {
   *u_icg ICGx4_ASAP7_75t_SL
 }
 set hold_margin 10.0
+# hold buffers near the srams and the slice pins may need to move far
+set clock_max_displacement 100
 
 # routing
 set route_adjustment 0.25
+set groute_repair_args -skip_buffering
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
+
+# repair rounds on the routed level. none for now: the first round's
+# detailed route reopened every net of the slice (1.1 million violations)
+set eco_rounds 0
+
+# threads of the routing stages
+set route_threads 10
+set eco_threads 10

@@ -25,37 +25,6 @@ foreach {name pin} [setup_value clock_detached] {
   $iterm disconnect
 }
 
-# placement repair sees the ideal clock nets as data and may clone a clock
-# mux gate. each clone's loads go back to its original, so that one tree
-# starts at the mux
-foreach inst [$block getInsts] {
-  if {![regexp {^clone_\d+_(.*u_clock_mux.*)$} [$inst getName] -> original]} {
-    continue
-  }
-  set twin [$block findInst $original]
-  if {$twin eq "NULL"} {
-    error "no original of the clone [$inst getName]"
-  }
-  foreach iterm [$twin getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set target [$iterm getNet]
-    }
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
-      foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-          $load disconnect
-          $load connect $target
-        }
-      }
-    }
-  }
-  puts "clone [$inst getName] merged into $original"
-  odb::dbInst_destroy $inst
-}
-
 # the clock muxes' gates and the clock gates, hand-instantiated at the
 # smallest drive, are sized up to SLVT cells of the same footprint of pins
 set db [ord::get_db]
@@ -149,13 +118,21 @@ proc tree_root {net} {
   return ""
 }
 
-# each sram clock pin hangs on the leaf net of the nearest register of its
-# own tree, through a buffer beside the pin, so that it is clocked with the
-# registers around it
+# the tree builder may clone a gate at the root of a tree, and the clones
+# count as the gate itself
+proc tree_name {inst} {
+  if {$inst eq ""} {
+    return ""
+  }
+  return [regsub {^clone_\d+_} [$inst getName] {}]
+}
+
+# each sram clock pin hangs on the tree of the nearest register of its own
+# tree, through a buffer beside the pin
 set hung 0
 foreach item $detached {
   lassign $item iterm driver
-  set macro [$iterm getBBox]
+  lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
@@ -163,11 +140,11 @@ foreach item $detached {
       continue
     }
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || [tree_root $clock] ne $driver} {
+    if {$clock eq "NULL" || [tree_name [tree_root $clock]] ne [tree_name $driver]} {
       continue
     }
     set box [$inst getBBox]
-    set distance [expr {abs([$box xMin] - [$macro xMin]) + abs([$box yMin] - [$macro yMin])}]
+    set distance [expr {abs([$box xMin] - $pin_x) + abs([$box yMin] - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $clock
       set best_distance $distance
@@ -176,8 +153,19 @@ foreach item $detached {
   if {$best eq ""} {
     error "no register on the tree of [[$iterm getInst] getName]"
   }
+
+  # the sram takes its clock some levels above the leaf, early enough that
+  # its 50 ps input hold needs few buffers, with setup slack to spare
+  for {set level 0} {$level < $clock_macro_levels} {incr level} {
+    set driver [net_driver $best]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set best [[$driver findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] clock_macro_buffer_$hung]
-  $buffer setLocation [expr {[$macro xMin] - [ord::microns_to_dbu 2.0]}] [$macro yMin]
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu $clock_leaf_offset]}] \
+    [expr {$pin_y - [ord::microns_to_dbu $row_height]}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
   set net [odb::dbNet_create $block clock_macro_net_$hung]
@@ -235,7 +223,7 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-detailed_placement
+detailed_placement -max_displacement $clock_max_displacement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

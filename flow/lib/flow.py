@@ -264,12 +264,15 @@ class Runner:
             env[f"FLOW_BLOCK_LEF_{block}"] = str(lef)
             env[f"FLOW_BLOCK_LIB_{block}"] = str(lib)
         script = level.script(stage)
+        # a stage's own thread count, so that a run repeats exactly
+        threads = level.setup.get(f"{stage}_threads", THREADS)
+        env["FLOW_THREADS"] = threads
         if stage == "synth":
             command = ["yosys", "-c", str(script)]
         elif script.suffix == ".sh":
             command = ["bash", str(script)]
         else:
-            command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)]
+            command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, str(script)]
 
         # a stage with corners runs once for each, each corner in a session of its own
         corners = level.setup.get(f"{stage}_corners", "").split() or [""]

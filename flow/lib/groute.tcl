@@ -7,8 +7,8 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 set prefix $reports/groute
 
 # setup repair can string dozens of buffers along a side load of a critical
-# net and then fail on that load. such chains lose their tail here, and the
-# repairs below size and clone instead of buffering
+# net and then fail on that load. such chains lose their tail here, and a
+# level can have the repair below size and clone instead of buffering
 proc remove_buffer_chains {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -27,21 +27,31 @@ proc remove_buffer_chains {} {
   }
 }
 remove_buffer_chains
-detailed_placement
+
+# a buffer at each port, beside its pin, where the level asks for it
+if {[setup_value buffer_ports] == 1} {
+  buffer_ports -inputs -outputs
+}
+detailed_placement -max_displacement $clock_max_displacement
 
 global_route -congestion_report_file ${prefix}_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
+  -digits 1 > ${prefix}_before_repair.rpt
 
-# repair against the routed estimate, then route the changed nets again
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
-detailed_placement
-global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corners "after repair"
+# repair against the routed estimate, then route the changed nets again,
+# where the level asks for it
+if {[setup_value groute_repair] ne "0"} {
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}[setup_value groute_repair_args]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  detailed_placement -max_displacement $clock_max_displacement
+  global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_corners "after repair"
+}
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \

@@ -7,9 +7,7 @@ if {![grt::have_routes]} {
   error "the database has no global route"
 }
 
-lassign [split $signal_layers -] bottom top
-detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 \
-  -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+detailed_route -output_drc $reports/route_drc.rpt -or_seed 1 -verbose 1
 set violations [detailed_route_num_drvs]
 puts "routing violations: $violations"
 set handle [open $reports/route.txt w]

@@ -1,5 +1,5 @@
 set design manama_eq
-set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock groute route final report check gds handoff}
+set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock groute route eco final report check gds handoff}
 set blocks {eq_slice}
 
 # synthesis, with the slice as a black box
@@ -91,6 +91,8 @@ set clock_cell_masters {
   *u_icg ICGx4_ASAP7_75t_SL
 }
 set hold_margin 10.0
+# hold buffers near the srams and the slice pins may need to move far
+set clock_max_displacement 400
 
 # the root of the own rx tree is delayed to the slices' mean arrival, one
 # buffer of about 20 ps at a time
@@ -99,13 +101,29 @@ set hold_margin 10.0
 # those hold the whole path to their outputs
 set clock_tree_args -no_insertion_delay
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
+# clear of the sram halo
+set clock_leaf_offset 4.0
+set clock_macro_levels 2
 set clock_balance {u_clock_mux/u_test_mux/Y u_slice_*/rx_fast eq_slice_ss_latency.txt}
 set clock_delay_cell BUFx4_ASAP7_75t_SL
 set clock_balance_step 20.0
 set clock_balance_limit 16
 
-# routing
+# routing, with a buffer at every port, since the top's pins lie far from
+# the registers behind them
 set route_adjustment 0.25
+set buffer_ports 0
+# no repair after the global route for now: its wire buffers over the slices
+# could not be legalized (DPL-0036), with port buffers or without
+set groute_repair 0
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
+
+# repair rounds on the routed level. none for now: the first round's
+# detailed route reopened every net of the slice (1.1 million violations)
+set eco_rounds 0
+
+# threads of the routing stages
+set route_threads 10
+set eco_threads 10
