@@ -58,16 +58,18 @@ runs by their record in runs/.
      - The slice area was underestimated, so the outline did not close.
      - Serious
      - Flops counted apart, sizes replaced by the first synthesis.
-     - runs ``synthesis_sweep`` and ``slice_placement``, and
-       ``scripts/check_floorplan.py`` on the placed slice and top
+     - runs ``synthesis_sweep``, ``slice_placement`` and ``slice_route``
+       (62.0% at floorplan, 66.7% routed, no router violation), and
+       ``scripts/check_floorplan.py`` on the routed slice and the placed top
    * - R7
      - The SRAM pair left no room in the north-east corner for the port
        registers and the LMS engine.
      - Serious
      - East column of about 55 um with a 12 um strip along the slices, LMS,
        sequencer and AHB south of the SRAMs.
-     - run ``top_placement`` and ``scripts/check_floorplan.py``; the top's
-       global route was only estimated (no overflow) and not kept
+     - runs ``top_placement`` and ``top_route`` (global route of the top with
+       no overflow, also in the east column), and
+       ``scripts/check_floorplan.py``
    * - R8
      - Latency at the ports is 10 cycles, not 9.
      - Minor
@@ -113,8 +115,8 @@ runs by their record in runs/.
      - Minor
      - Matched rise and fall cells on the trunk, rate-switch simulation on
        the routed netlist.
-     - ``test=rate_switch`` on RTL; the routed-netlist simulation is not
-       built yet
+     - ``test=rate_switch`` on RTL; the simulation on the routed netlist
+       needs the routed top and has not been run
    * - S1
      - A burst that ends during its own training leaves gradients in flight
        that would land in the next ONU's set, and a burst lost in mid-preamble

@@ -334,15 +334,18 @@ view.
 ======================  ========  ========  ==========  ===========
 level                   WNS (ps)  TNS (ps)  cells       utilization
 ======================  ========  ========  ==========  ===========
-eq_slice, placed        -16.1     -183.0    58,682      71.7%
+eq_slice, placed        +6.3      0         not counted not counted
+eq_slice, routed        +9.0      0         52,952      66.7%
 manama_eq, placed       0         0         13,545      own cells
+manama_eq, global route -348.0    -5,138.6  16,590      own cells
 ======================  ========  ========  ==========  ===========
 
-The slice's target is a placed WNS no worse than -48 ps. Its worst path runs
-from the delayed coefficient copy ``nonlinear_coef``, which feeds all six
-lanes through four buffers, to a grouped product register of stage S4,
-through 33 levels of logic. The top's worst setup slack is +163 ps. Hold
-slack is not judged before the clock tree.
+The slice's placed figure is that of one coefficient copy a lane (run
+``slice_clock_tree``), and its routed figure is the sign-off tool's on the
+extracted routes (run ``slice_signoff``). The slice's worst paths run from
+a lane's coefficient copy through 33 levels of logic to a grouped product
+register of stage S4. The top's worst paths at the global route start at the
+MAC and AHB inputs on the north edge (run ``top_route``).
 
 Measurements
 ------------
@@ -437,11 +440,44 @@ Cells are counted by the threshold voltage in their names in each level's
 cell without a threshold voltage in its name stops the count. The limit is
 the level's ``slvt_limit``.
 
+Routing
+-------
+
+``groute`` first takes out the chains of buffers that setup repair strings
+along a side load of a critical net, then routes on the level's signal
+layers with a layer adjustment of 0.25, and repairs against the routed
+estimate. The slice repairs without buffering, by sizing and cloning. The
+top's repair after the global route is switched off, because its wire
+buffers over the slices could not be legalized. ``route`` runs the detailed
+router on the saved guides and writes the count of its violations. ``eco``
+extracts the routed level with the platform's RC rules and can run rounds of
+repair with the touched nets routed again. The first such round on the slice
+reopened every net, so the level setups ask for no round. ``final`` places
+filler and decap cells of all three Vt flavours, and writes the netlist
+without them, the SPEF and the DEF.
+
+The slice routes on M2 to M6 with M1 for pin access, and the top on M2 to
+M7. The run records give the figures of each level.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of both levels in ``build/handoff``: the
+GDS, the netlist and the SPEF of each level, the slice's LEF and its Liberty
+at SS, TT and FF, the pin order of each level as a table of pin, direction,
+edge, layer and position, and the SDC of each mode as the routed level
+resolves it at SS (with the port budgets' reference registers named). The
+slice's timing views come from an SDC without ``set_driving_cell``, one
+corner to a session, and the mean clock arrival at the slice's registers is
+written beside each view for the top's tree.
+
 Open items
 ----------
 
-Scan stitching, the clock tree, hold repair, routing and the fast corner come
-in later stages. The ``scan_en`` net is not buffered yet, because case
-analysis holds it in the functional mode, so its tree comes with the chains. The global route in the report stage is an estimate that is
-not kept, and detailed routing has not been run, so no DRC count exists
-yet. The top is timed with the slice's placed view, whose clocks are ideal.
+The top's detailed route stops at pin access on five slice pins. The slices
+are placed on the top's row grid, which does not share the slices' M4 and
+M5 track grid, so their pins lie off the top's tracks. The slices' shift
+hold on the reset input, the clock slew at the reset synchronizer and the
+port buffers of six slice ports need an ECO round that routes only the
+touched nets. The slice's routing breaks corner-spacing and minimum-area
+rules that the router does not check.

@@ -1,12 +1,13 @@
 Runs
 ====
 
-Each row is one run. WNS, TNS and hold are at SS in ``func_25g`` with ideal
-clocks, and hold is listed for completeness only, since it is not judged
-before the clock tree. Overflow is that of a global route estimate that is
-not kept. No run has been routed in detail, so there is no DRC count yet.
-Area is the standard-cell area of the level, taps included, without its
-macros. Synthesis is not timed, and its area is the slice's over the sweep.
+Each row is one run. WNS, TNS and hold are at SS in ``func_25g``, with ideal
+clocks up to detailed placement, with the clock tree and the flow's estimate
+from the clock stage on, and on extracted routes for a routed run. Overflow is
+that of the global route. The DRC count is the number of markers of the
+flow's deck in the rules that the sign-off tool judges. Area is the
+standard-cell area of the level, taps included, without its macros.
+Synthesis is not timed, and its area is the slice's over the sweep.
 
 =========================================  ============  ========  ========  =========  ========  =========  ==========
 run                                        stage         WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC count  area (um2)
@@ -19,7 +20,13 @@ top, L = 5                                 detail_place  0         0         -7.
 slice, L = 3                               detail_place  -16.1     -183.0    -7.5       0         not run    7,204
 top, L = 3                                 detail_place  0         0         -7.2       0         not run    2,227
 top, L = 3, E2 loaded on grad_valid        detail_place  0         0         -7.2       0         not run    2,194
+slice, one coefficient copy a lane         clock         +6.9      0         +8.9       -         not run    -
+slice, one coefficient copy a lane         groute        +0.1      0         +25.9      0         not run    -
+slice, one coefficient copy a lane         final         +9.0      0         +27.1      0         15,869     6,911
+top, on the slice's global-route views     clock         +41.4     0         +24.5      -         not run    -
+top, on the slice's global-route views     groute        -348.0    -5,138.6  -9.0       0         not run    2,515
 =========================================  ============  ========  ========  =========  ========  =========  ==========
 
 The records of the runs that decided something are the synthesis sweep, the
-slice placement and the top placement.
+slice placement, the top placement, the slice clock tree, the slice route,
+the slice sign-off and the top clock tree and route.
