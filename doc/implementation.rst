@@ -331,14 +331,14 @@ without input drivers, each corner in an OpenROAD session of its own, so that
 a view carries that corner's delays alone. The top is placed with the SS
 view.
 
-======================  ========  ========  ==========  ===========
-level                   WNS (ps)  TNS (ps)  cells       utilization
-======================  ========  ========  ==========  ===========
-eq_slice, placed        +6.3      0         not counted not counted
-eq_slice, routed        +9.0      0         52,952      66.7%
-manama_eq, placed       0         0         13,545      own cells
-manama_eq, global route -348.0    -5,138.6  16,590      own cells
-======================  ========  ========  ==========  ===========
+========================  ========  ========  ==========  ===========
+level                     WNS (ps)  TNS (ps)  cells       utilization
+========================  ========  ========  ==========  ===========
+eq_slice, placed          +6.3      0         -           -
+eq_slice, routed          +9.0      0         52,952      66.7%
+manama_eq, placed         0         0         13,545      own cells
+manama_eq, global route   -348.0    -5,138.6  16,590      own cells
+========================  ========  ========  ==========  ===========
 
 The slice's placed figure is that of one coefficient copy a lane (run
 ``slice_clock_tree``), and its routed figure is the sign-off tool's on the
