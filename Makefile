@@ -74,7 +74,8 @@ own-reset-sim:
 	python3 scripts/reset_sim.py manama_eq
 
 own-rate-switch-%:
-	python3 scripts/rate_switch.py --corner $*
+	python3 scripts/rate_switch.py --level eq_slice --corner $*
+	python3 scripts/rate_switch.py --level manama_eq --corner $*
 
 # one stage and the stages before it, for example make eq_slice-floorplan
 eq_slice-%:

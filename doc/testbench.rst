@@ -338,6 +338,44 @@ writes from waiting for a commit in flight was not caught. With the clocks of
 the bench the rx domain takes the held data before any later staged write can
 reach the staging registers, so the fault has no effect at the ports.
 
+Gate-level simulations
+----------------------
+
+Three simulations in Icarus Verilog run on a level's routed netlist
+(``build/LEVEL/final.v``), with the kit's cells of all three Vt flavours and
+the project's SRAM model. For the top they read the slice's netlist too. Each
+exits with 0 on a pass, 1 on a miss and 2 when it cannot run.
+
+==========================  =========================================================
+script                      checks
+==========================  =========================================================
+``scripts/scan_shift.py``   a pseudo-random pattern pushed through every chain at
+                            once, in test mode with ``scan_en`` high, comes out of
+                            each ``scan_out`` after exactly the chain's length,
+                            inverted where the length is odd, and ``scan_out`` is
+                            low while ``scan_en`` is low. The lengths come from the
+                            stitching report and are traced again in the netlist
+``scripts/reset_sim.py``    every flop starts unknown, both resets are held and
+                            released with the clocks running in ``func_25g``, and
+                            no control output is unknown after the release
+``scripts/rate_switch.py``  25G to 12.5G and back with the routed delays (SDF from
+                            the level's SPEF at SS or FF): no high or low phase
+                            under 450 ps at any clock mux output, and each switch
+                            complete within 64 rx_slow cycles
+==========================  =========================================================
+
+Each runs from the project root with the level as its argument
+(``python3 scripts/scan_shift.py eq_slice``), and the rate switch with
+``--level`` and ``--corner SS`` or ``--corner FF``.
+
+On the routed slice (run ``slice_signoff``), both chains of 1,647 flops shift
+with no wrong bit, no control output is unknown after reset, and the rate
+switch shows its shortest phases at 499 ps high and 465 ps low at SS (490 and
+474 ps at FF), with each switch done in 3.7 and 3.2 rx_slow cycles. Each was
+seen to fail on a bad input: a chain cut at one scan input, a netlist whose
+reset pin was tied off, and a phase limit of 500 ps. The top's runs wait for
+its routed netlist.
+
 Limits
 ------
 

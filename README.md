@@ -53,7 +53,9 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6; top routed globally on M2 to M7 | `slice_route`, `top_route` |
 | static IR drop | slice 0.5%, top 1.5% | slice 0.26% | `slice_signoff` |
 | power | - | slice 10.8 mW at TT, 2.3 mW of it in the clock tree | `slice_signoff` |
-| rate switch | within 64 rx_slow cycles, no phase under 450 ps | 7.8 and 5.2 cycles on RTL; routed-netlist simulation not run | bench `test=rate_switch` |
+| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice: 3.7 and 3.2 cycles, shortest phases 465 ps at SS and 474 ps at FF; routed top not run | `scripts/rate_switch.py` |
+| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops, no wrong bit; top not run | `scripts/scan_shift.py` |
+| reset, four-state | no control output unknown | routed slice: none unknown; top not run | `scripts/reset_sim.py` |
 | cells, slice | about 28,000 | 51,165 synthesized, 52,952 routed | `slice_signoff` |
 | coverage, lines and branches | 90% | top 98.8% and 97.7%, slice 100% and 100% | `signoff --only coverage` |
 | mutants | 26 of 30 and 14 of 20 | pass at both levels | `signoff --only mutants` |
@@ -76,9 +78,9 @@ Open, with figures in `signoff/pending` and the run records:
 - the top's detailed route (slice pins off the top's tracks), its repair
   after global routing, and then its GDS and whole sign-off run;
 - the ECO stage, whose first round reopened every net of the slice;
-- the project's own simulations (scan shift, four-state reset, rate switch
-  on the routed netlist) and flat timing across the hierarchy, which need the
-  routed top;
+- the project's own simulations on the top (scan shift, four-state reset,
+  rate switch on the routed netlist) and flat timing across the hierarchy,
+  which need the routed top;
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds).
 
