@@ -337,15 +337,15 @@ level                     WNS (ps)  TNS (ps)  cells       utilization
 eq_slice, placed          +6.3      0         -           -
 eq_slice, routed          +9.0      0         52,952      66.7%
 manama_eq, placed         0         0         13,545      own cells
-manama_eq, global route   -348.0    -5,138.6  16,590      own cells
+manama_eq, global route   -10.9     -29.8     -           own cells
 ========================  ========  ========  ==========  ===========
 
 The slice's placed figure is that of one coefficient copy a lane (run
 ``slice_clock_tree``), and its routed figure is the sign-off tool's on the
 extracted routes (run ``slice_signoff``). The slice's worst paths run from
 a lane's coefficient copy through 33 levels of logic to a grouped product
-register of stage S4. The top's worst paths at the global route start at the
-MAC and AHB inputs on the north edge (run ``top_route``).
+register of stage S4. The top's figure at the global route is that of the
+slices on the common grid of rows and tracks (run ``top_route``).
 
 Measurements
 ------------
@@ -474,9 +474,10 @@ written beside each view for the top's tree.
 Open items
 ----------
 
-The top's detailed route stops at pin access on five slice pins. The slices
-are placed on the top's row grid, which does not share the slices' M4 and
-M5 track grid, so their pins lie off the top's tracks. The slices' shift
+The slices are now placed on a grid common to the top's rows and the
+slices' M4 and M5 tracks (2.16 um in y, 0.432 um in x), so that their pins
+lie on the top's tracks. The top's detailed route still finds no path for
+12 nets at the SRAM pins. The slices' shift
 hold on the reset input, the clock slew at the reset synchronizer and the
 port buffers of six slice ports need an ECO round that routes only the
 touched nets. The slice's routing breaks corner-spacing and minimum-area

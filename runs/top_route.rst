@@ -38,6 +38,26 @@ off the top's tracks; allowing vias inside the pins on M4 and M5 gave seven
 such pins instead of five. A slice origin on a multiple of 2.16 um (rows and
 tracks) in y and 0.432 um in x would put every pin on track, but the stack of
 slices fills the core exactly, so the channels must be sized again for it.
-The top therefore has no routed database, GDS or sign-off run in this pass.
+A second pass put the slice origins on that grid, which moved them down by
+up to 2.16 um and left channels of 1.35, 3.51 and 1.35 um between them. Its
+floorplan check passes. Pin access then found every pin. The tree met setup
+(+31.7 ps) and hold (+16.7 ps at SS) with 2,457 hold buffers, and the global
+route had no overflow (15.33% in use) and read -10.9 ps of setup at SS
+(TNS -29.8 ps). The detailed router then could not find a path for 12 nets
+at the SRAMs, among them read-data pins of ``u_bank_0`` and the SRAM clock
+buffer's net (DRT-0255), and stopped. The placement of the slices on the
+common grid is kept. The top therefore has no routed database, GDS or
+sign-off run in this pass.
+
+==========================  ===================  ===================
+figure (SS)                 slices on row grid   slices on track grid
+==========================  ===================  ===================
+setup after clock repair    +41.4 ps             +31.7 ps
+hold after clock repair     +24.5 ps             +16.7 ps
+hold buffers                2,328                2,457
+global route overflow       0                    0
+setup at the global route   -348.0 ps            -10.9 ps
+detailed route              DRT-0073, 5 pins     DRT-0255, 12 nets
+==========================  ===================  ===================
 
 .. image:: top_groute.png

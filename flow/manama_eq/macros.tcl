@@ -8,14 +8,26 @@ set channel [ord::microns_to_dbu [[odb::dbDoubleProperty_find $block channel_um]
 set site_dbu [ord::microns_to_dbu $site_width]
 set row_dbu [ord::microns_to_dbu $row_height]
 
-proc place {inst x y} {
-  # snap to the site and row grid of the core
+proc place {inst x y {step_x 0} {step_y 0}} {
+  # snap to the site and row grid of the core, and where asked to a coarser
+  # grid from the die's origin
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {[$core xMin] + int(floor(($x - [$core xMin]) / double($::site_dbu))) * $::site_dbu}]
   set y [expr {[$core yMin] + int(floor(($y - [$core yMin]) / double($::row_dbu))) * $::row_dbu}]
+  if {$step_x > 0} {
+    set x [expr {int(floor($x / double($step_x))) * $step_x}]
+    set y [expr {int(floor($y / double($step_y))) * $step_y}]
+  }
   $inst setOrient R0
   $inst setOrigin $x $y
   $inst setPlacementStatus FIRM
+}
+
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
 }
 
 proc halo {inst size} {
@@ -34,9 +46,14 @@ set stack [expr {4 * $slice_height + 3 * $channel}]
 set west_column [[odb::dbDoubleProperty_find $block west_column_um] getValue]
 set x [expr {[$core xMin] + [ord::microns_to_dbu $west_column]}]
 set top [expr {([$core yMin] + [$core yMax] + $stack) / 2}]
+# the slices' pins lie on the slice's own M4 and M5 tracks, so each slice
+# sits on a grid that is common to the sites and rows and to those tracks
+set pitch [ord::microns_to_dbu $slice_track_pitch]
+set step_x [expr {$site_dbu * $pitch / [gcd $site_dbu $pitch]}]
+set step_y [expr {$row_dbu * $pitch / [gcd $row_dbu $pitch]}]
 foreach inst $slices {
   set top [expr {$top - $slice_height}]
-  place $inst $x $top
+  place $inst $x $top $step_x $step_y
   halo $inst $slice_halo
   set top [expr {$top - $channel}]
 }

@@ -48,6 +48,8 @@ set west_min_column 5.0
 set east_strip 12.0
 set channel_limit 10.0
 set slice_halo 1.0
+# the pitch of the M4 and M5 tracks that the slices' pins lie on
+set slice_track_pitch 0.048
 set sram_halo 2.0
 set sram_gap 8.0
 set signal_layers M2-M7

@@ -17,8 +17,9 @@ SRAMs and an AHB-Lite slave.
 The design is **not signed off**. The slice is routed, streamed to GDS and
 has had a whole sign-off run in every mode, with its misses in
 `signoff/pending`. The top has its scan segments and clock tree and is
-routed globally with no overflow, but its detailed route stops at pin access
-on five slice pins, so it has no routed database, GDS or sign-off run yet.
+routed globally with no overflow, but its detailed route finds no path for
+12 nets at the SRAM pins, so it has no routed database, GDS or sign-off run
+yet.
 The layout figures below come from commit 92aeac5 and the runs named in the
 table (records in `runs/`), and the bench and sign-off figures from the runs
 of that commit and the ones before it.
@@ -42,7 +43,7 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | training convergence (R1) | mean error under a tenth of the first word's | 304 to 14 (0.046) over 400 words | model test, bench `test=training` |
 | setup, slice, routed, with OCV | met in every mode and corner | func_25g +9 ps at SS, +199 ps at TT, +242 ps at FF; func_12g5 +112 ps at SS | `slice_signoff` |
 | hold, slice, routed | met in every mode and corner | func +27 / +16 / +4 ps at SS / TT / FF; **shift -118 ps** at SS on 2 endpoints | `slice_signoff` |
-| setup, top | met in every mode and corner | **not routed**; -348 ps at the global route | `top_route` |
+| setup, top | met in every mode and corner | **not routed**; -10.9 ps at the global route | `top_route` |
 | slice utilization | 62% | 62.0% at floorplan, 66.7% routed | `slice_signoff`, `scripts/check_floorplan.py` |
 | top channels | at most 10 um | 2.7 um | `top_placement` |
 | outline | about 3:2 | 289.3 x 194.9 um (1.48 to 1) | `top_placement` |
@@ -75,8 +76,8 @@ Open, with figures in `signoff/pending` and the run records:
 - shift hold on the slice's reset input, the reset synchronizer's clock slew,
   and port buffers on six slice ports;
 - the slice's insertion delay (368 ps against 350 ps);
-- the top's detailed route (slice pins off the top's tracks), its repair
-  after global routing, and then its GDS and whole sign-off run;
+- the top's detailed route (12 nets at the SRAM pins find no path), its
+  repair after global routing, and then its GDS and whole sign-off run;
 - the ECO stage, whose first round reopened every net of the slice;
 - the project's own simulations on the top (scan shift, four-state reset,
   rate switch on the routed netlist) and flat timing across the hierarchy,
