@@ -20,9 +20,10 @@ has had a whole sign-off run in every mode, with its misses in
 routed globally with no overflow, but its detailed route finds no path for
 12 nets at the SRAM pins, so it has no routed database, GDS or sign-off run
 yet.
-The layout figures below come from commit 92aeac5 and the runs named in the
-table (records in `runs/`), and the bench and sign-off figures from the runs
-of that commit and the ones before it.
+The slice's layout figures below come from commit 92aeac5 and the top's from
+commit af70f9d, with the runs named in the table (records in `runs/`), and
+the bench and sign-off figures from the runs of those commits and the ones
+before them.
 
 RTL freeze is declared at commit bcaff6c. Later RTL changes need a reason
 from a report, a review or a failing test. The last two changes before the
