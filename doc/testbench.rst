@@ -341,40 +341,183 @@ reach the staging registers, so the fault has no effect at the ports.
 Gate-level simulations
 ----------------------
 
-Three simulations in Icarus Verilog run on a level's routed netlist
-(``build/LEVEL/final.v``), with the kit's cells of all three Vt flavours and
-the project's SRAM model. For the top they read the slice's netlist too. Each
-exits with 0 on a pass, 1 on a miss and 2 when it cannot run.
+Three scripts simulate the netlists of the flow in Icarus Verilog, each run
+from the project root. A script exits with 0 when every check passes, 1 on a
+miss and 2 when it cannot run. A missing netlist, report or tool, a report
+line that does not parse, a compile error, a bench that stops early and a
+time-out all give 2. The work files go to ``build/sim/<level>/<script>``.
 
-==========================  =========================================================
-script                      checks
-==========================  =========================================================
-``scripts/scan_shift.py``   a pseudo-random pattern pushed through every chain at
-                            once, in test mode with ``scan_en`` high, comes out of
-                            each ``scan_out`` after exactly the chain's length,
-                            inverted where the length is odd, and ``scan_out`` is
-                            low while ``scan_en`` is low. The lengths come from the
-                            stitching report and are traced again in the netlist
-``scripts/reset_sim.py``    every flop starts unknown, both resets are held and
-                            released with the clocks running in ``func_25g``, and
-                            no control output is unknown after the release
-``scripts/rate_switch.py``  25G to 12.5G and back with the routed delays (SDF from
-                            the level's SPEF at SS or FF): no high or low phase
-                            under 450 ps at any clock mux output, and each switch
-                            complete within 64 rx_slow cycles
-==========================  =========================================================
+The cell models are made at run time in ``build/sim/cells`` from the
+platform's RVT models, renamed for LVT and SLVT, with a 1 ps precision. Every
+flop and latch output has 10 ps, so that clock buffers without delay cannot
+race the data. The SRAMs use ``sim/fakeram_256x128.v``. A run of
+``manama_eq`` reads the slice netlist as well, ``build/eq_slice/final.v``
+unless another is given.
 
-Each runs from the project root with the level as its argument
-(``python3 scripts/scan_shift.py eq_slice``), and the rate switch with
-``--level`` and ``--corner SS`` or ``--corner FF``.
+=========================================  ==============================  ======================
+command                                    netlist                         run time, slice / top
+=========================================  ==============================  ======================
+``scripts/scan_shift.py LEVEL``            ``final.v`` or ``--netlist``    1 min / 7 min
+``scripts/reset_sim.py LEVEL``             ``final.v``, ``synth.v`` with   20 s / 1 min
+                                           ``--synth``
+``scripts/rate_switch.py --corner SS|FF``  written from ``final.odb``      1.5 min / 4 min
+=========================================  ==============================  ======================
 
-On the routed slice (run ``slice_signoff``), both chains of 1,647 flops shift
-with no wrong bit, no control output is unknown after reset, and the rate
-switch shows its shortest phases at 499 ps high and 465 ps low at SS (490 and
-474 ps at FF), with each switch done in 3.7 and 3.2 rx_slow cycles. Each was
-seen to fail on a bad input: a chain cut at one scan input, a netlist whose
-reset pin was tied off, and a phase limit of 500 ps. The top's runs wait for
-its routed netlist.
+Scan shift
+~~~~~~~~~~
+
+The chain lengths come from ``reports/scan_chains.txt`` of the level. The
+script traces each chain in the netlist from its ``scan_in`` through
+buffers, inverters, lockup latches and the gate on ``scan_en``, and at the
+top through the slice, to the scan output that it reaches.
+
+The bench holds ``test_mode`` high and runs ``scan_clk`` at 10 ns. Inputs
+change at the falling edge and outputs are sampled 1 ns before the rising
+edge, with every other input tied low. Eight cycles with ``scan_en`` low and
+the clock stopped come first, then ``scan_en`` is high for the longest chain
+plus 96 cycles, then eight capture cycles follow with ``scan_en`` low. The
+first 96 bits on each ``scan_in`` are pseudo-random and the rest are 0,
+because only those bits come out within the run. The quiet tail, and the
+stopped clock at the start, keep captured values from shifting through the
+chains, which keeps the run short.
+
+========================  ==================================================
+check                     rule
+========================  ==================================================
+chain end                 each chain ends at the ``scan_out`` of its index
+length                    the traced scan flops equal the reported length,
+                          and at the top the slice's part equals the
+                          slice's report
+lockup latches            the traced count equals the report's ``lockups``
+coverage                  every scan flop of the level is on a chain
+output low                ``scan_out`` is 0 in all 16 cycles with ``scan_en``
+                          low
+shift                     each ``scan_out`` repeats its input bits after
+                          exactly the reported length (the top segment plus
+                          the slice chain at the top), inverted when the
+                          chain holds an odd number of flops
+========================  ==================================================
+
+Reset
+~~~~~
+
+The clocks run as in func_25g. rx_fast has a period of 964.5 ps with its
+edges at multiples of half a period from time zero, rx_slow rises with every
+other rising edge of rx_fast, and hclk runs at 2.5 ns from 0.371 ns.
+``test_mode``, ``scan_en`` and ``rate_sel`` are 0, and every register starts
+unknown. ``rx_rst_n`` and ``hresetn`` are low for 64 rx_fast cycles.
+``rx_rst_n`` rises 0.1 ns after a falling edge of rx_fast and ``hresetn``
+0.1 ns after the next falling edge of hclk. Every other input is X while the
+resets are low and 0 afterwards, so that a register that the reset misses is
+still unknown at the release.
+
+The control outputs are sampled at each falling edge of their clock. None
+may be X or Z in the 64 rx_fast cycles after the release. For each output
+the script prints the cycle from which it stays known. Data outputs are not
+checked.
+
+=========  =========================================  =========
+level      control outputs                            clock
+=========  =========================================  =========
+eq_slice   ``rate_ack``, ``soft_valid``,              rx_fast
+           ``grad_valid``, ``scan_out[1:0]``
+manama_eq  ``ahb_hreadyout``, ``ahb_hresp``,          hclk
+           ``ahb_irq``
+manama_eq  ``ldpc_valid``, ``scan_out[7:0]``          rx_fast
+=========  =========================================  =========
+
+Rate switch
+~~~~~~~~~~~
+
+This is the routed-netlist simulation of R15. openroad writes the netlist
+and an SDF of each level from its database, with the Liberty of the corner
+for the three thresholds, inputs driven by BUFx4 and outputs loaded with
+4 fF as in the mission constraints. The parasitics come from ``final.spef``,
+else from extraction with the platform's rules, else from a placement
+estimate when a database without routing is given with ``--odb``. By
+default the whole top runs, with the slice's SDF in each of the four slices.
+``--level eq_slice`` runs one slice with its own SDF.
+
+Icarus finds each SDF cell by a linear search of its scope, ignores COND and
+cannot annotate interconnect on these netlists. The script therefore
+annotates only the clock mux and its fan-in: the mux gates, the enable flops
+and synchronizers, the clock buffers from the ports, and at the top the RATE
+register. Conditional arcs become one arc with the largest delays. Each wire
+delay, the larger of rise and fall, is added to the arcs from the pin that it
+drives. The delays are written in ns, because Icarus ignores the SDF
+TIMESCALE. Flat instance names are made plain in both files (for example
+``u_clock_mux_u_test_mux``).
+
+After 64 rx_fast cycles of reset and 32 cycles at 25G the rate changes to
+12.5G. At the top the bench writes 1 to ``RATE``, driving the bus 0.3 ns
+after the rising edge of hclk. At the slice ``rate_sel`` rises 241 ps after
+a falling edge of rx_fast, in the middle of the low phase. After 100 rx_slow
+cycles the rate changes back and the run ends 100 rx_slow cycles later. A
+switch starts when ``rate_sel`` changes at the slice pin (``u_slice_0`` at
+the top).
+
+================  ==========================================================
+check             rule
+================  ==========================================================
+phase             from 16 rx_fast cycles after the reset to the end, every
+                  high and low phase at each mux output (``u_test_mux/Y``)
+                  is at least 450 ps, and the output is never X or Z
+switch time       within 64 rx_slow cycles of the change, the output runs
+                  at the new period (within 10 ps, for at least 8 periods
+                  to the end of the window) and ``rate_ack`` has its new
+                  value
+================  ==========================================================
+
+``rate_ack`` is the slice port, and the enable at ``u_slow_and/B`` for the
+top's own mux. The script prints a row for each corner, mux and direction
+with the shortest high and low phase and the number of rx_slow cycles the
+switch took.
+
+Results on the routed slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both chains of 1,647 flops shift with no wrong bit, and no control output is
+unknown after the reset (``rate_ack`` from cycle 4, ``soft_valid`` and
+``grad_valid`` from cycle 9).
+
+======  ==============  ===============  ==============  ==================
+corner  shortest high   shortest low     25G to 12.5G    12.5G to 25G
+======  ==============  ===============  ==============  ==================
+SS      499 ps          465 ps           3.7 cycles      3.2 cycles
+FF      490 ps          474 ps           3.7 cycles      3.2 cycles
+======  ==============  ===============  ==============  ==================
+
+Failures shown
+~~~~~~~~~~~~~~
+
+Each script was shown to fail on a copy of a routed slice input.
+
+=====================================================  ==============================================
+bad input                                              result
+=====================================================  ==============================================
+``final.v`` with the ``SI`` of one flop tied low       chain 1 ends after 493 flops, 1647 of 3294
+                                                       flops on chains, 37 wrong bits at
+                                                       ``scan_out[1]``
+``final.v`` with the ``SE`` of one flop tied low       trace passes, all 96 bits of chain 1 wrong
+``final.v`` with the ``D`` of the first ``rx_rst_n``   ``soft_valid`` unknown for 5 cycles and
+synchronizer flop unconnected                          ``grad_valid`` for 2 after the release
+``final.odb`` with ``u_clock_mux/en_fast_reg``         a 93 ps high phase when leaving 25G and
+replaced by a rising-edge flop                         418 ps on the return, at SS
+``--min-phase 500`` on the unchanged slice             both directions miss with a 465 ps low phase
+=====================================================  ==============================================
+
+Limits of the gate-level runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Icarus has no timing checks, so setup and hold at the mux flops are not
+  checked. It applies path delays inertially, so a pulse shorter than a
+  cell's delay ends at that cell.
+* Outside the clock mux fan-in the netlist has no delay but the 10 ps of the
+  registers. At the top the wire from the top's clock buffers into a slice
+  pin has no delay, and taking the larger wire delay for both edges hides
+  the few picoseconds by which rise and fall differ on a wire.
+* The reset run drives no traffic and the scan run checks shift alone, not
+  capture.
 
 Limits
 ------

@@ -52,10 +52,11 @@ def cell_models(timed):
     """Models for every threshold, made at run time from the platform's RVT set.
 
     The copies get a 1 ps precision and lose the edge-sensitive ifnone paths of
-    the set/reset flop, which Icarus rejects with -gspecify. Without SDF
-    (timed=False) every flop and latch output gets 10 ps, so that clock-tree
-    cells without delay cannot race the data in a zero-delay run, and the
-    gates that only feed timing-check conditions are left out to save time.
+    the set/reset flop, which Icarus rejects with -gspecify. Every flop and
+    latch output gets 10 ps, so that clock-tree cells without delay cannot
+    race the data. With timed=True this is a path delay, which SDF replaces.
+    Otherwise it is a gate delay, and the gates that only feed timing-check
+    conditions are left out to save time.
     """
     stdcell = flow_home() / "platforms" / "asap7" / "verilog" / "stdcell"
     sources = sorted(stdcell.glob("asap7sc7p5t_*_RVT_TT_*.v"))
@@ -64,7 +65,14 @@ def cell_models(timed):
     text = "\n".join(path.read_text() for path in sources)
     text = text.replace("`timescale 1ns/10ps", "`timescale 1ns/1ps")
     text = re.sub(r"^\s*ifnone\s*\(\s*(?:pos|neg)edge[^\n]*\n", "", text, flags=re.M)
-    if not timed:
+
+    # the delayed copies that the timing checks would drive are plain
+    # assigns, because Icarus 12 leaves them undriven
+    text = re.sub(r",\s*,\s*,\s*delayed_\w+\s*,\s*delayed_\w+\s*\)", ")", text)
+    text = re.sub(r"^(\s*)wire (delayed_[A-Za-z]+(?:, delayed_[A-Za-z]+)*);", copy_delayed, text, flags=re.M)
+    if timed:
+        text = re.sub(r"module (?:DFF|SDF|DHL|DLL)\w+ .*?endmodule", delay_paths, text, flags=re.S)
+    else:
         text = re.sub(r"module (?:DFF|SDF|DHL|DLL)\w+ .*?endmodule", delay_outputs, text, flags=re.S)
         text = re.sub(r"// Additional timing gates\n.*?(?=\n\s*specify)", "", text, flags=re.S)
     text += "".join(f"\nmodule {cell}_ASAP7_75t_R;\nendmodule\n" for cell in PHYSICAL)
@@ -79,6 +87,16 @@ def cell_models(timed):
             path.write_text(body)
         files.append(path)
     return files
+
+
+def copy_delayed(match):
+    names = match.group(2).split(", ")
+    return match.group(0) + "".join(f"\n{match.group(1)}assign {name} = {name[len('delayed_'):]};"
+                                    for name in names)
+
+
+def delay_paths(match):
+    return re.sub(r"^(\s*\(.*(?:CLK|D =>).*\)) = 0;$", r"\1 = 0.010;", match.group(0), flags=re.M)
 
 
 def delay_outputs(match):
@@ -111,10 +129,6 @@ class Module:
             step = -1 if msb >= lsb else 1
             return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
         return [name]
-
-    def port_bits(self, direction=None):
-        return [bit for port in self.ports if direction in (None, self.direction.get(port))
-                for bit in self.bits(port)]
 
     def width(self, port):
         return len(self.bits(port))
@@ -340,10 +354,11 @@ def tie_instance(module, connections, tie=None, name="dut"):
     return "\n".join(lines) + "\n"
 
 
-def simulate(work, sources, top, defines=None, timed=False, timeout=3600, plusargs=()):
+def simulate(work, sources, top, defines=None, timed=False, timeout=3600):
     require_tools("iverilog", "vvp")
     work.mkdir(parents=True, exist_ok=True)
     binary = work / f"{top}.vvp"
+    binary.unlink(missing_ok=True)
     command = ["iverilog", "-g2012", "-o", str(binary), "-s", top, "-I", str(work)]
     if timed:
         command.append("-gspecify")
@@ -357,12 +372,14 @@ def simulate(work, sources, top, defines=None, timed=False, timeout=3600, plusar
                   if "error" in line.lower() or "sorry" in line.lower()]
         cannot(f"iverilog failed, see {work / 'compile.log'}: " + "; ".join(errors[:3]))
     try:
-        run = subprocess.run(["vvp", "-n", str(binary), *plusargs], capture_output=True, text=True,
+        run = subprocess.run(["vvp", "-n", str(binary)], capture_output=True, text=True,
                              cwd=work, timeout=timeout)
     except subprocess.TimeoutExpired:
         cannot(f"vvp timed out after {timeout} s")
     (work / "sim.log").write_text(run.stdout + run.stderr)
     lines = run.stdout.splitlines()
     if run.returncode != 0 or "END" not in lines:
-        cannot(f"vvp stopped without finishing (exit {run.returncode}), see {work / 'sim.log'}")
+        last = [line for line in lines if not line.startswith(("SDF", "VCD"))][-1:]
+        cannot(f"the bench did not finish (exit {run.returncode}, last line {last[0] if last else 'none'!r}), "
+               f"see {work / 'sim.log'}")
     return lines

@@ -21,6 +21,7 @@ SWITCH_LIMIT = 64
 RESET_CYCLES = 64
 STEADY_CYCLES = 32
 SWITCH_CYCLES = 100
+WATCHDOG_NS = 2000
 STEADY_EDGES = 8
 PERIOD_TOLERANCE = 10.0
 
@@ -76,16 +77,18 @@ def write_views(name, odb, corner, work, libraries=(), spef=None, blocks=(), exp
                SIM_NAME=name, SIM_LIBS=" ".join(str(path) for path in libraries),
                SIM_SPEF=str(spef) if spef else "")
     log = work / f"{name}_views.log"
+    netlist, sdf = work / f"{name}.v", work / f"{name}.sdf"
+    netlist.unlink(missing_ok=True)
+    sdf.unlink(missing_ok=True)
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "4", str(script)],
                                 cwd=work, env=env, stdout=handle, stderr=subprocess.STDOUT)
     text = log.read_text(errors="replace")
     errors = [line for line in text.splitlines() if "[ERROR" in line]
-    netlist, sdf = work / f"{name}.v", work / f"{name}.sdf"
-    if result.returncode != 0 or errors or not netlist.exists() or not sdf.exists():
-        cannot(f"openroad could not write the views of {odb}, see {log}" + (f": {errors[0]}" if errors else ""))
     source = re.findall(r"^parasitics: .*", text, re.M)
-    print(f"{name}: {odb.name}, {corner}, {source[0] if source else 'parasitics unknown'}")
+    if result.returncode != 0 or errors or not source or not netlist.exists() or not sdf.exists():
+        cannot(f"openroad could not write the views of {odb}, see {log}" + (f": {errors[0]}" if errors else ""))
+    print(f"{name}: {odb.name}, {corner}, {source[0]}")
     clashes = rename_instances(netlist)
     try:
         modules = gatesim.read_netlist([netlist])
@@ -105,9 +108,11 @@ def write_views(name, odb, corner, work, libraries=(), spef=None, blocks=(), exp
 def mux_cone(module, modules, blocks):
     """Cells that can shape the mux output and the slow-leg enable.
 
-    The walk goes back from the mux output and the enable to the ports.
-    Through a register it follows only the clock, except in the mux, whose
-    enable flops and synchronizers it crosses.
+    The walk goes back from the mux output and the enable to the ports, and
+    crosses the enable flops and synchronizers of the mux. Any other register
+    (RATE at the top) ends the walk. Its clock tree stays without delay, as
+    its domain's does, so that no hold race appears that the layout does not
+    have.
     """
     connections = gatesim.Connectivity(module, modules)
     names = {instance for _, instance, _ in module.instances}
@@ -126,13 +131,11 @@ def mux_cone(module, modules, blocks):
             continue
         cell, instance, _ = driver
         cone.add(instance)
-        sequential = gatesim.kind(cell).startswith(("DFF", "SDF", "DLL", "DHL", "ICG"))
-        for pin, source in connections.pins[instance][1].items():
-            if pin in gatesim.OUTPUT_PINS:
-                continue
-            if sequential and pin != "CLK" and not instance.startswith("u_clock_mux_"):
-                continue
-            stack.append(source)
+        if gatesim.kind(cell).startswith(("DFF", "SDF", "DLL", "DHL", "ICG")) and \
+                not instance.startswith("u_clock_mux_"):
+            continue
+        stack += [source for pin, source in connections.pins[instance][1].items()
+                  if pin not in gatesim.OUTPUT_PINS]
     return cone
 
 
@@ -327,17 +330,19 @@ def main():
         spef = odb.with_suffix(".spef")
         return odb, (spef if odb.name == "final.odb" and spef.exists() else None)
 
-    # views, the slice's first, then the top's with the slice as a block
     slice_odb, slice_spef = database("eq_slice", args.slice_odb if args.level == "manama_eq" else args.odb)
-    slice_netlist, slice_sdf = write_views("eq_slice", slice_odb, args.corner, work, spef=slice_spef)
-    sources = [slice_netlist]
-    annotations = []
     if args.level == "manama_eq":
         top_odb, top_spef = database("manama_eq", args.odb)
         platform = gatesim.flow_home() / "platforms" / "asap7" / "lib" / "NLDM"
         libraries = [gatesim.existing(platform / "fakeram_256x128.lib", "SRAM liberty"),
                      gatesim.existing(gatesim.level_path("eq_slice", f"abstract/eq_slice_{corner}.lib"),
                                       "slice timing model")]
+
+    # views, the slice's first, then the top's with the slice as a block
+    slice_netlist, slice_sdf = write_views("eq_slice", slice_odb, args.corner, work, spef=slice_spef)
+    sources = [slice_netlist]
+    annotations = []
+    if args.level == "manama_eq":
         top_netlist, top_sdf = write_views("manama_eq", top_odb, args.corner, work, libraries, top_spef,
                                            {"eq_slice", "fakeram_256x128"}, len(SLICES) + 2)
         sources.insert(0, top_netlist)
@@ -373,7 +378,7 @@ def main():
     (work / "dut.vh").write_text(text)
 
     defines = {"MUXES": len(muxes), "RX_HALF_PERIOD": RX_FAST_PERIOD / 2, "RESET_CYCLES": RESET_CYCLES,
-               "STEADY_CYCLES": STEADY_CYCLES, "SWITCH_CYCLES": SWITCH_CYCLES}
+               "STEADY_CYCLES": STEADY_CYCLES, "SWITCH_CYCLES": SWITCH_CYCLES, "WATCHDOG_NS": WATCHDOG_NS}
     if args.level == "manama_eq":
         defines["AHB_RATE"] = 1
     files = [ROOT / "tb" / "rate_switch_tb.v", *sources, gatesim.sram_model(), *gatesim.cell_models(timed=True)]
@@ -390,24 +395,22 @@ def main():
     print(f"SDF annotated with {len(sdf_warnings)} warnings, none on a clock mux (see {work / 'sim.log'})")
 
     # waveforms
-    release, rate, clock, ack = None, [], [[] for _ in muxes], [[] for _ in muxes]
+    release, end, rate, clock, ack = None, None, [], [[] for _ in muxes], [[] for _ in muxes]
     for line in lines:
         fields = line.split()
-        if fields[0] == "release":
+        if len(fields) == 2 and fields[0] == "release":
             release = int(fields[1])
         elif len(fields) == 4 and fields[0].isdigit():
-            time = int(fields[0])
+            time = end = int(fields[0])
             if not rate or rate[-1][1] != fields[1]:
                 rate.append((time, fields[1]))
             for index in range(len(muxes)):
-                position = len(muxes) - 1 - index
-                for trace, value in ((clock[index], fields[2][position]), (ack[index], fields[3][position])):
+                for trace, value in ((clock[index], fields[2][index]), (ack[index], fields[3][index])):
                     if not trace or trace[-1][1] != value:
                         trace.append((time, value))
     switches = [(time, value) for time, value in rate if release is not None and time > release]
     if release is None or [value for _, value in switches] != ["1", "0"]:
         cannot(f"the rate select did not change 0 to 1 to 0 after the reset (seen {switches})")
-    end = int([line for line in lines if line.split()[0].isdigit()][-1].split()[0])
     start = release + 16 * RX_FAST_PERIOD
     windows = [("25G to 12.5G", start, switches[0][0], switches[1][0], RX_SLOW_PERIOD, "1"),
                ("12.5G to 25G", switches[1][0], switches[1][0], end, RX_FAST_PERIOD, "0")]

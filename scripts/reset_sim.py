@@ -55,12 +55,12 @@ def main():
             domains.append(domain)
     connections = {port: port for port in ("rx_fast", "rx_slow", "scan_clk", "rx_rst_n", "hclk", "hresetn")
                    if port in module.direction}
-    connections.update({port: "1'b0" for port in ("test_mode", "scan_en", "rate_sel", "scan_in")})
+    connections.update({port: f"{module.width(port)}'d0" for port in ("test_mode", "scan_en", "rate_sel", "scan_in")
+                        if port in module.direction})
     concatenation = ", ".join(f"dut.{bit}" for bit in bits)
     work = gatesim.SIM / args.level / "reset_sim"
     work.mkdir(parents=True, exist_ok=True)
-    instance = gatesim.tie_instance(module, {port: net for port, net in connections.items()
-                                             if port in module.direction}, tie="other_inputs")
+    instance = gatesim.tie_instance(module, connections, tie="other_inputs")
     (work / "dut.vh").write_text(instance + f"assign control = {{{concatenation}}};\n")
 
     files = [ROOT / "tb" / "reset_sim_tb.v", *sources, gatesim.sram_model(), *gatesim.cell_models(timed=False)]
@@ -82,6 +82,8 @@ def main():
         cannot("the bench output is incomplete")
     if args.level == "manama_eq" and ("hclk" not in release or not samples["hclk"]):
         cannot("the bench printed no hclk samples")
+    if sum(cycle > release["rx"] for cycle, _ in samples["rx"]) < AFTER_CYCLES:
+        cannot("the bench stopped before the end of the check")
 
     # per bit: the cycle from which it stays known, and any unknown after release
     misses = []

@@ -11,7 +11,7 @@ import sys
 from pathlib import Path
 
 import gatesim
-from gatesim import CANNOT, MISS, PASS, ROOT, cannot
+from gatesim import MISS, PASS, ROOT, cannot
 
 PATTERN_BITS = 96
 BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
@@ -35,8 +35,8 @@ def read_report(path):
             lockups = int(match.group(3))
         else:
             lengths[int(match.group(1))] = int(match.group(2))
-    if not lengths:
-        cannot(f"{path} lists no chains")
+    if not lengths or lockups is None:
+        cannot(f"{path} lacks its chain lengths or its count of lockup latches")
     return lengths, lockups
 
 
@@ -209,8 +209,7 @@ def main():
                   f"slice report {inner_reported}")
     extra = sorted(set(lengths) - set(range(chains)))
     check(not extra, f"report chains beyond the {chains} scan outputs: {extra or 'none'}")
-    if lockups is not None:
-        check(lockups == traced_lockups, f"{traced_lockups} lockup latches traced, {lockups} reported")
+    check(lockups == traced_lockups, f"{traced_lockups} lockup latches traced, {lockups} reported")
     scan_flops = sum(gatesim.kind(cell) == "SDFH" for cell, _, _ in top.instances)
     check(traced_flops == scan_flops, f"{traced_flops} of the level's {scan_flops} scan flops on the chains")
     if not latency:

@@ -27,7 +27,9 @@ module rate_switch_tb;
   // that rounding to 1 ps never accumulates. rx_slow rises with every other
   // rising edge of rx_fast
   initial begin
-    for (edge_index = 1; ; edge_index = edge_index + 1) begin
+    edge_index = 0;
+    forever begin
+      edge_index = edge_index + 1;
       #(edge_index * `RX_HALF_PERIOD - $realtime);
       rx_fast = ~rx_fast;
       if (edge_index % 2 == 1) rx_slow = ~rx_slow;
@@ -44,6 +46,12 @@ module rate_switch_tb;
   end
 
   always #5000 scan_clk = ~scan_clk;
+
+  initial begin
+    #(`WATCHDOG_NS * 1000);
+    $display("WATCHDOG at %0d", $time);
+    $finish;
+  end
 
   always @(mux_clock or mux_ack or rate_probe)
     $display("%0d %b %b %b", $time, rate_probe, mux_clock, mux_ack);

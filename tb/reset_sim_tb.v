@@ -20,7 +20,9 @@ module reset_sim_tb;
   // that rounding to 1 ps never accumulates. rx_slow rises with every other
   // rising edge of rx_fast
   initial begin
-    for (edge_index = 1; ; edge_index = edge_index + 1) begin
+    edge_index = 0;
+    forever begin
+      edge_index = edge_index + 1;
       #(edge_index * `RX_HALF_PERIOD - $realtime);
       rx_fast = ~rx_fast;
       if (edge_index % 2 == 1) rx_slow = ~rx_slow;

@@ -118,7 +118,7 @@ proc link {from_net from_inst to_iterm} {
     set latch [add_cell $lockup_master scan_lockup_$lockups $from_inst]
     [$latch findITerm D] connect $from_net
     [$latch findITerm CLK] connect [[$from_inst findITerm CLK] getNet]
-    set from_net [new_net scan_lockup_$lockups]
+    set from_net [new_net scan_lockup_${lockups}_q]
     [$latch findITerm Q] connect $from_net
     incr lockups
   }
@@ -190,7 +190,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set latch [add_cell $lockup_master scan_lockup_$lockups [lindex $order end]]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[[lindex $order end] findITerm CLK] getNet]
-    set net [new_net scan_lockup_$lockups]
+    set net [new_net scan_lockup_${lockups}_q]
     [$latch findITerm Q] connect $net
     incr lockups
   }

@@ -55,7 +55,7 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6; top routed globally on M2 to M7 | `slice_route`, `top_route` |
 | static IR drop | slice 0.5%, top 1.5% | slice 0.26% | `slice_signoff` |
 | power | - | slice 10.8 mW at TT, 2.3 mW of it in the clock tree | `slice_signoff` |
-| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice: 3.7 and 3.2 cycles, shortest phases 465 ps at SS and 474 ps at FF; routed top not run | `scripts/rate_switch.py` |
+| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice: 3.7 and 3.2 cycles, shortest phases 465 ps at SS and 474 ps at FF; routed top not run, and on the top's clock-stage database its own mux shows **445 ps** low at SS (452 ps at FF) | `scripts/rate_switch.py` |
 | scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops, no wrong bit; top not run | `scripts/scan_shift.py` |
 | reset, four-state | no control output unknown | routed slice: none unknown; top not run | `scripts/reset_sim.py` |
 | cells, slice | about 28,000 | 51,165 synthesized, 52,952 routed | `slice_signoff` |
