@@ -289,13 +289,22 @@ front of the mux's own synchronizers and enable flops on the raw clocks. The
 stage takes that chain out again, because those flops time the enables
 against the raw clock at the mux gates.
 
-At the top, the slices' clock pins are balanced as plain sinks of the raw
-clock trunk (``-no_insertion_delay``), because the tree builder would take
-their timing views' longest arcs for insertion delay. The root of the top's
-own rx tree is then delayed, one buffer at a time, until the mean arrival at
-the top's registers reaches the mean arrival at the slices' registers, which
-is the arrival at the slices' clock pins plus the mean latency inside the
-slice that the slice's abstract stage writes beside its SS view
+At the top, the slices' clock pins are taken off the raw clocks' nets before
+the tree is built, like the SRAM clock pins. Given the slices as sinks, the
+tree builder would either take their timing views' clock arcs for insertion
+delay or, told to ignore insertion delays (``-no_insertion_delay``), leave
+the top's own clock gates unbalanced: a first top tree built that way clocked
+the registers behind ``u_lms/u_gradient_gate`` 240 ps after the ungated ones,
+with hold misses of 163 ps and more hold buffers than repair may insert. The
+tree builder now balances the top's clock gates by their insertion delay, and
+each raw clock (``rx_fast``, ``rx_slow``, ``scan_clk``) then gets a trunk of
+its own to the slices: a BUFx12f on the clock's net west of the slices' pins,
+at their mean height, and a BUFx4 beside each slice's pin. Either the root of
+the top's own rx tree or the three trunks are then delayed, one BUFx4 of
+about 20 ps at a time, until the mean arrival at the top's registers is
+within 10 ps of the mean arrival at the slices' registers, which is the
+arrival at the slices' clock pins plus the mean latency inside the slice that
+the slice's abstract stage writes beside its SS view
 (``eq_slice_ss_latency.txt``). The SRAM clock pins are taken off before the
 tree is built, since the tree builder would clock them on a macro tree well
 ahead of the registers. Each is then driven by a BUFx4 beside the pin, which
@@ -449,12 +458,29 @@ layers with a layer adjustment of 0.25, and repairs against the routed
 estimate. The slice repairs without buffering, by sizing and cloning. The
 top's repair after the global route is switched off, because its wire
 buffers over the slices could not be legalized. ``route`` runs the detailed
-router on the saved guides and writes the count of its violations. ``eco``
-extracts the routed level with the platform's RC rules and can run rounds of
-repair with the touched nets routed again. The first such round on the slice
-reopened every net, so the level setups ask for no round. ``final`` places
-filler and decap cells of all three Vt flavours, and writes the netlist
-without them, the SPEF and the DEF.
+router on the saved guides and writes the count of its violations.
+
+``eco`` is an engineering change on the routed database. It puts a BUFx2
+beside each port that switches and meets logic with no buffer or inverter on
+its net (an output driven by a register counts as buffered by it), and gives
+the register clock pins that a level lists a BUFx4 leaf buffer of their own
+at their centre, one for each leaf net they share. Every cell already placed
+is locked while the new cells are legalized, and only the nets whose pins
+changed lose their wires before an incremental global route and a detailed
+route. On the slice this buffers ``rate_sel``, ``rx_rst_n``, ``scan_in`` and
+``scan_out``, and gives each of the reset synchronizer's two flops, which sat
+at the end of a long leaf wire, a leaf buffer.
+
+OpenROAD's parasitic extraction rewrites the wires that it measures (its
+issue "extract_parasitics corrupts the routing it measures"). A slice
+database saved after an extraction showed 36,509 rule markers in a 20 um by
+20 um window where the routed database showed 14, and the earlier sign-off
+run of the slice, its routing and DRC misses and the first ECO round's
+million violations all came from such a database. No stage now saves a
+database after extracting it: ``eco`` and ``final`` write their database,
+netlist and DEF first and extract only for their SPEF and reports. ``final``
+places filler and decap cells of all three Vt flavours, and writes the
+netlist without them, the DEF and the SPEF.
 
 The slice routes on M2 to M6 with M1 for pin access, and the top on M2 to
 M7. The run records give the figures of each level.

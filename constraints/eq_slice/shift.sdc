@@ -22,6 +22,14 @@ set outputs [get_ports {soft_value[*] soft_valid grad_sum[*] grad_valid scan_out
 set_output_delay {*}$tester -max 5000 $outputs
 set_output_delay {*}$tester -min 0 $outputs
 
+# reset
+# rx_rst_n also ends in the reset synchronizer's first stage, as in the
+# functional modes. test_mode takes the pin past the synchronizer to the
+# registers' synchronous resets, which stay timed from this pin, and leaves
+# the synchronizer's output unselected, so a late or early capture there
+# reaches no register in this mode
+set_false_path -hold -from [get_ports rx_rst_n] -to [get_pins {u_reset_sync/u_sync/stage_reg[0]/D}]
+
 # rate select
 # rate_sel still ends in the mux's two-flop synchronizers on the rx clocks,
 # so the input delay only ties it to a clock, and it keeps the bound of the

@@ -87,10 +87,17 @@ set groute_repair_args -skip_buffering
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
 
-# repair rounds on the routed level. none for now: the first round's
-# detailed route reopened every net of the slice (1.1 million violations)
-set eco_rounds 0
+# the engineering change on the routed slice: a buffer at each port that
+# meets logic directly, and a leaf buffer of its own for the reset
+# synchronizer, which the tree left at the end of a long wire
+set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+# held by case analysis in every mode
+set eco_port_constants {test_mode scan_en}
+set eco_clock_buffer_cell BUFx4_ASAP7_75t_SL
+set eco_clock_groups {
+  {u_reset_sync/u_sync/stage_reg[0]/CLK u_reset_sync/u_sync/stage_reg[1]/CLK}
+}
 
 # threads of the routing stages
 set route_threads 10
-set eco_threads 10
+set eco_threads 8

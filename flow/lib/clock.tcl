@@ -25,6 +25,30 @@ foreach {name pin} [setup_value clock_detached] {
   $iterm disconnect
 }
 
+# the hardened blocks' clock pins come off the tree builder's nets too. it
+# would take the blocks' timing views for their insertion delay, and, told to
+# ignore insertion delays, it would leave the level's own clock gates
+# unbalanced. each clock gets a trunk of its own to the blocks after the
+# tree, with a buffer beside each block's pin
+set block_trunks [dict create]
+set block_clock_iterms [dict create]
+foreach pin [setup_value clock_block_pins] {
+  foreach name [setup_value clock_blocks] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no block $name to detach"
+    }
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {[dict exists $block_trunks $pin] && [dict get $block_trunks $pin] ne [$net getName]} {
+      error "the blocks' $pin pins are on more than one net"
+    }
+    dict set block_trunks $pin [$net getName]
+    dict lappend block_clock_iterms $pin $iterm
+    $iterm disconnect
+  }
+}
+
 # the clock muxes' gates and the clock gates, hand-instantiated at the
 # smallest drive, are sized up to SLVT cells of the same footprint of pins
 set db [ord::get_db]
@@ -176,6 +200,45 @@ foreach item $detached {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
 }
 
+# the blocks' trunks: a root buffer on the clock's own net, west of the
+# blocks' pins at their mean height, and a leaf buffer beside each pin
+dict for {pin source_name} $block_trunks {
+  set source [$block findNet $source_name]
+  if {$source eq "NULL"} {
+    error "the net $source_name is gone after the tree"
+  }
+  set iterms [dict get $block_clock_iterms $pin]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set offset [ord::microns_to_dbu $clock_leaf_offset]
+  set root [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_block_trunk_$pin]
+  $root setLocation [expr {max([[$block getCoreArea] xMin], [tcl::mathfunc::min {*}$xs] - $offset)}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $source
+  set trunk_net [odb::dbNet_create $block clock_block_trunk_net_$pin]
+  $trunk_net setSigType CLOCK
+  [$root findITerm Y] connect $trunk_net
+  set index 0
+  foreach iterm $iterms x $xs y $ys {
+    set leaf [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] clock_block_leaf_${pin}_$index]
+    $leaf setLocation [expr {$x - $offset}] $y
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $trunk_net
+    set net [odb::dbNet_create $block clock_block_net_${pin}_$index]
+    $net setSigType CLOCK
+    [$leaf findITerm Y] connect $net
+    $iterm connect $net
+    incr index
+  }
+  puts "trunk of $pin to [llength $iterms] block pins"
+}
+
 read_built_constraints
 estimate_parasitics -placement
 report_clock_skew -setup
@@ -205,12 +268,24 @@ if {[setup_value clock_balance] ne ""} {
     set slices [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
     set own [mean_clock_arrival rx_fast slow]
     puts [format "balance step %d: slice registers at %.1f ps, own registers at %.1f ps" $step $slices $own]
-    if {$own >= $slices - $clock_balance_step / 2.0} {
+    if {abs($own - $slices) <= $clock_balance_step / 2.0} {
       break
     }
-    insert_buffer -net $root_net -buffer_cell $clock_delay_cell \
-      -buffer_name clock_balance_$step -net_name clock_balance_net_$step
+    if {$own < $slices} {
+      insert_buffer -net $root_net -buffer_cell $clock_delay_cell \
+        -buffer_name clock_balance_$step -net_name clock_balance_net_$step
+    } elseif {[dict size $block_trunks] > 0} {
+      # the blocks' trunks, every clock alike, ahead of their roots
+      foreach pin [dict keys $block_trunks] {
+        insert_buffer -load_pins [get_pins clock_block_trunk_$pin/A] -buffer_cell $clock_delay_cell \
+          -buffer_name clock_block_balance_${pin}_$step -net_name clock_block_balance_net_${pin}_$step
+      }
+    } else {
+      break
+    }
+    # the arrivals of the changed tree are searched again
     estimate_parasitics -placement
+    sta::worst_slack -max
   }
 }
 

@@ -15,9 +15,13 @@ check_placement -verbose
 check_supplies
 
 # hand-off views of the routed level
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
 write_def $build/final.def
 save_design
+
+# extraction rewrites the wires that it measures (OpenROAD issue
+# "extract_parasitics corrupts the routing it measures"), so it comes after
+# the database and the DEF are written, and only the SPEF is kept
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/final.spef

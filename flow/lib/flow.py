@@ -26,6 +26,11 @@ SIDE = ["report", "abstract", "check", "gds", "handoff"]
 TIMED = {"global_place", "resize", "detail_place", "clock", "groute", "route", "eco",
          "report", "abstract", "check", "handoff"}
 
+# the modes' constraints that the flow's stages leave to the hand-off views
+# and to the sign-off, and the stages that read them
+OTHER_MODES = {"func_12g5.sdc", "shift.sdc"}
+ALL_MODES = {"handoff"}
+
 # warnings that fail a stage, because they hide a wrong setup
 FAIL_PATTERNS = [
     re.compile(r"\[ERROR [A-Z]+-\d+\]"),
@@ -156,8 +161,10 @@ class Level:
         if stage in TIMED:
             sdc = self.sdc()
             if sdc.is_relative_to(ROOT / "constraints"):
-                for path in sorted((ROOT / "constraints").rglob("*")):
-                    if path.is_file():
+                # the level's own constraints. only the hand-off views read
+                # the modes other than the main one
+                for path in sorted((ROOT / "constraints" / self.name).rglob("*")):
+                    if path.is_file() and (stage in ALL_MODES or path.name not in OTHER_MODES):
                         parts.append(f"{path.relative_to(ROOT)}:{file_hash(path)}")
             else:
                 parts.append(f"{sdc}:{file_hash(sdc)}")

@@ -44,7 +44,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 # where the level asks for it
 if {[setup_value groute_repair] ne "0"} {
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 10 -cap_margin 10 {*}[setup_value groute_repair_design_args]
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}[setup_value groute_repair_args]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
   detailed_placement -max_displacement $clock_max_displacement

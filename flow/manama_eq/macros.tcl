@@ -65,8 +65,10 @@ set west [$block findInst u_store\\/u_sram\\/u_bank_0]
 set sram_width [[$east getMaster] getWidth]
 set sram_height [[$east getMaster] getHeight]
 set y [expr {[$core yMax] - $sram_height}]
-place $east [expr {[$core xMax] - $sram_width}] $y
-place $west [expr {[$core xMax] - 2 * $sram_width - [ord::microns_to_dbu $sram_gap]}] $y
+# their pins lie on M4 at multiples of the track pitch from their origin, so
+# they go on the slices' grid too, or no track passes through a pin
+place $east [expr {[$core xMax] - $sram_width}] $y $step_x $step_y
+place $west [expr {[$core xMax] - 2 * $sram_width - [ord::microns_to_dbu $sram_gap]}] $y $step_x $step_y
 halo $east $sram_halo
 halo $west $sram_halo
 

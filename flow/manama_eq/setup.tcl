@@ -96,12 +96,13 @@ set hold_margin 10.0
 # hold buffers near the srams and the slice pins may need to move far
 set clock_max_displacement 400
 
-# the root of the own rx tree is delayed to the slices' mean arrival, one
-# buffer of about 20 ps at a time
-# the slices' clock pins are balanced as plain sinks. the tree builder
-# would otherwise take the slices' views for their insertion delay, and
-# those hold the whole path to their outputs
-set clock_tree_args -no_insertion_delay
+# the slices' clock pins are taken off the tree builder's nets and get
+# trunks of their own after the tree, so that the tree builder balances the
+# top's own clock gates by their insertion delay. the root of the own rx tree
+# or the slices' trunks are then delayed, one buffer of about 20 ps at a time,
+# until the slices' registers and the top's are clocked together
+set clock_blocks {u_slice_0 u_slice_1 u_slice_2 u_slice_3}
+set clock_block_pins {rx_fast rx_slow scan_clk}
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 # clear of the sram halo
 set clock_leaf_offset 4.0
@@ -115,16 +116,21 @@ set clock_balance_limit 16
 # the registers behind them
 set route_adjustment 0.25
 set buffer_ports 0
-# no repair after the global route for now: its wire buffers over the slices
-# could not be legalized (DPL-0036), with port buffers or without
-set groute_repair 0
+# repair after the global route sizes and clones for setup, and inserts no
+# buffers for wire length alone: such buffers over the slices could not be
+# legalized (DPL-0036), since the slices leave the rows only their channels
+set groute_repair 1
+set groute_repair_args -skip_buffering
+set groute_repair_design_args {-max_wire_length 1000}
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
 
-# repair rounds on the routed level. none for now: the first round's
-# detailed route reopened every net of the slice (1.1 million violations)
-set eco_rounds 0
+# the engineering change on the routed top: a buffer at each port that
+# meets logic directly
+set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+# held by case analysis in every mode
+set eco_port_constants {test_mode scan_en}
 
 # threads of the routing stages
 set route_threads 10
