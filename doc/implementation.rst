@@ -356,6 +356,35 @@ a lane's coefficient copy through 33 levels of logic to a grouped product
 register of stage S4. The top's figure at the global route is that of the
 slices on the common grid of rows and tracks (run ``top_route``).
 
+Timing exceptions
+-----------------
+
+Every exception of both levels is a bound on a crossing into or out of a
+two-flop synchronizer, or on a handshake whose data is held until the other
+side has taken it. Each carries its reason as a comment above it in the SDC.
+Those that lie inside one clock, and the argument that makes each safe:
+
+- Slice, functional modes (and ``rate_sel`` in shift): at most 482 ps and no
+  hold check from ``rate_sel`` and ``rx_rst_n``. Both end in two-flop
+  synchronizers (the clock mux's select stages and ``u_reset_sync``), which
+  the sign-off crossings check proves under their ``[[crossing]]`` entries.
+- Slice, every mode: at most 482 ps and no hold check to ``rate_ack``, the
+  slow leg's enable, which the top takes into a two-flop synchronizer on
+  ``hclk`` (the top's crossings entry for ``u_slice_*.rate_ack``).
+- Slice, shift: no hold check from ``rx_rst_n`` to the reset synchronizer's
+  first stage (``u_reset_sync/u_sync/stage_reg[0]``). ``eq_reset_sync``
+  drives the resets from ``test_mode ? ~reset_n_in : ~reset_n_sync`` and uses
+  the synchronizer's output nowhere else, so with ``test_mode`` held at 1 its
+  stages reach no register. The sign-off rtl check proves the netlist equal
+  to that RTL.
+- Top, functional modes: at most one period and no hold check from
+  ``rx_rst_n`` and ``hresetn``, each of which ends in a two-flop reset
+  synchronizer (crossings, scheme ``reset``).
+
+The other exceptions lie between clocks (``hclk`` and the rx clocks, and in
+shift ``scan_clk`` and the rx clocks) and each names its synchronizer or
+handshake in its comment.
+
 Measurements
 ------------
 

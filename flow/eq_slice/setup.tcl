@@ -97,7 +97,11 @@ set eco_clock_buffer_cell BUFx4_ASAP7_75t_SL
 set eco_clock_groups {
   {u_reset_sync/u_sync/stage_reg[0]/CLK u_reset_sync/u_sync/stage_reg[1]/CLK}
 }
+# the first flop of each chain stands beside the scan_in pins, and shift's
+# input budget leaves it 29 ps short of hold at SS and 25 ps at FF; two
+# delay cells after the port buffer give it about 110 and 55 ps
+set eco_port_delays {scan_in* HB4xp67_ASAP7_75t_R 2}
 
 # threads of the routing stages
 set route_threads 10
-set eco_threads 8
+set eco_threads 5

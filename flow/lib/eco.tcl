@@ -98,43 +98,88 @@ if {[setup_value eco_port_buffer_cell] ne ""} {
     if {$buffered} {
       continue
     }
-    set location [inside_core [bterm_point $bterm]]
+    # an input's buffer stands at its pin. an output's stands halfway to the
+    # cell that drives it, so that neither drives the whole wire
+    set point [bterm_point $bterm]
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      foreach iterm $iterms {
+        if {[$iterm isOutputSignal]} {
+          lassign [iterm_point $iterm] dx dy
+          lassign $point px py
+          set point [list [expr {($dx + $px) / 2}] [expr {($dy + $py) / 2}]]
+        }
+      }
+    }
+    set location [inside_core $point]
     insert_buffer -net [$net getName] -buffer_cell $eco_port_buffer_cell \
       -location $location -buffer_name eco_port_buffer
     puts "port buffer: $name at $location"
     incr port_buffers
     touch_net $net
     touch_net [$bterm getNet]
+
+    # inputs that a level lists get delay cells after their buffer, for the
+    # hold of the registers right behind the pin
+    foreach {pattern cell count} [setup_value eco_port_delays] {
+      if {[$bterm getIoType] ne "INPUT" || ![string match $pattern $name]} {
+        continue
+      }
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer_net ""
+        foreach iterm [[$bterm getNet] getITerms] {
+          set inst [$iterm getInst]
+          if {[string match eco_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            set buffer_net [[$inst findITerm Y] getNet]
+          }
+        }
+        # the last cell of the chain drives the loads
+        while {1} {
+          set next ""
+          foreach iterm [$buffer_net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match eco_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+              set next [[$inst findITerm Y] getNet]
+            }
+          }
+          if {$next eq ""} {
+            break
+          }
+          set buffer_net $next
+        }
+        insert_buffer -net [$buffer_net getName] -buffer_cell $cell -location $location \
+          -buffer_name eco_port_delay
+        puts "port delay: $name, $cell"
+      }
+    }
   }
 }
 puts "port buffers: $port_buffers"
 
 # register clock pins that sit far from the leaf buffer that drives them.
-# the pins of each group that share a leaf net get a buffer of their own
-# at their centre
+# each group gets one leaf buffer at its centre, on the leaf net of its first
+# pin, so that its registers are clocked together
 set clock_buffers 0
 foreach group [setup_value eco_clock_groups] {
-  set by_net [dict create]
+  set first [sta::sta_to_db_pin [get_pins [lindex $group 0]]]
+  set leaf [$first getNet]
+  set x 0
+  set y 0
   foreach pin $group {
     set iterm [sta::sta_to_db_pin [get_pins $pin]]
-    dict lappend by_net [[$iterm getNet] getName] $pin
-  }
-  dict for {net_name pins} $by_net {
-    set x 0
-    set y 0
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin [get_pins $pin]]
-      lassign [iterm_point $iterm] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-      touch_net [$iterm getNet]
+    lassign [iterm_point $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    touch_net [$iterm getNet]
+    if {[$iterm getNet] ne $leaf} {
+      $iterm disconnect
+      $iterm connect $leaf
     }
-    set location [inside_core [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]]
-    insert_buffer -load_pins [get_pins $pins] -buffer_cell $eco_clock_buffer_cell \
-      -location $location -buffer_name eco_clock_buffer -net_name eco_clock_net
-    puts "clock leaf buffer on $net_name for [llength $pins] pins at $location"
-    incr clock_buffers
   }
+  set location [inside_core [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]]
+  insert_buffer -load_pins [get_pins $group] -buffer_cell $eco_clock_buffer_cell \
+    -location $location -buffer_name eco_clock_buffer -net_name eco_clock_net
+  puts "clock leaf buffer on [$leaf getName] for [llength $group] pins at $location"
+  incr clock_buffers
 }
 
 # the new cells alone are legalized: every placed cell is locked meanwhile
