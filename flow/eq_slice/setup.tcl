@@ -90,9 +90,9 @@ set handoff_corners {func_25g func_12g5 shift}
 # the engineering change on the routed slice: a buffer at each port that
 # meets logic directly, and a leaf buffer of its own for the reset
 # synchronizer, which the tree left at the end of a long wire
-set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffer_cell BUFx2_ASAP7_75t_R
 # held by case analysis in every mode
-set eco_port_constants {test_mode scan_en}
+set port_constants {test_mode scan_en}
 set eco_clock_buffer_cell BUFx4_ASAP7_75t_SL
 set eco_clock_groups {
   {u_reset_sync/u_sync/stage_reg[0]/CLK u_reset_sync/u_sync/stage_reg[1]/CLK}
@@ -100,7 +100,7 @@ set eco_clock_groups {
 # the first flop of each chain stands beside the scan_in pins, and shift's
 # input budget leaves it 29 ps short of hold at SS and 25 ps at FF; two
 # delay cells after the port buffer give it about 110 and 55 ps
-set eco_port_delays {scan_in* HB4xp67_ASAP7_75t_R 2}
+set port_delays {scan_in* HB4xp67_ASAP7_75t_R 2}
 
 # threads of the routing stages
 set route_threads 10

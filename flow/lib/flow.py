@@ -141,6 +141,9 @@ class Level:
         # python scripts that the stage runs
         own = scripts[0].read_text() if scripts[0].exists() else ""
         scripts += [LIB / name for name in sorted(set(re.findall(r"FLOW_LIB\)/(\w+\.py)", own)))]
+        # tcl files that the stage sources besides the common ones
+        scripts += [LIB / name for name in sorted(set(re.findall(r"FLOW_LIB\)/(\w+\.tcl)", own)))
+                    if LIB / name not in scripts]
         return [(str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path),
                  path.read_text() if path.exists() else "missing") for path in scripts]
 
@@ -154,6 +157,7 @@ class Level:
         used = set()
         for _, text in texts:
             used.update(re.findall(r"\$(?:::)?\{?(\w+)", text))
+            used.update(re.findall(r"setup_value (\w+)", text))
         parts += [f"{name}={self.setup[name]}" for name in sorted(used) if name in self.setup]
         if stage == "synth":
             for source in self.setup["source_file"]:

@@ -126,11 +126,12 @@ set groute_repair_design_args {-max_wire_length 1000}
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
 
-# the engineering change on the routed top: a buffer at each port that
-# meets logic directly
-set eco_port_buffer_cell BUFx2_ASAP7_75t_R
+# a buffer at each port that meets logic directly, put in before the
+# global route so that the router takes it with the rest
+set groute_port_buffers 1
+set port_buffer_cell BUFx2_ASAP7_75t_R
 # held by case analysis in every mode
-set eco_port_constants {test_mode scan_en}
+set port_constants {test_mode scan_en}
 
 # threads of the routing stages
 set route_threads 10
