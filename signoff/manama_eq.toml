@@ -48,6 +48,11 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the slave ignores the AHB-Lite burst and protection signals"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "NONSEQ and SEQ both start a transfer, so the slave reads HTRANS[1] alone and synthesis drops HTRANS[0]"
+
 # crossings
 [[crossing]]
 scheme = "other"
@@ -57,7 +62,7 @@ reason = "each slice takes the raw rx reset into its own two-flop reset synchron
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb*/rate_sel_reg"]
+from = ["u_ahb*/rate_reg"]
 to = ["u_slice_*.rate_sel"]
 reason = "each slice brings RATE into both legs of its clock mux through two-flop synchronizers, which the slice's own sign-off checks"
 
@@ -81,19 +86,13 @@ modes = ["func_25g", "func_12g5"]
 reason = "each raw reset reaches only two-flop synchronizers, on hclk and on the rx clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rx_rst_n", "hresetn"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so both resets are plain inputs on scan_clk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb*/req_reg", "u_ahb*/ack_reg"]
 reason = "request and acknowledge of the hclk to rx handshake for configuration and store accesses"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb*/held_*", "u_ahb*/register_index_reg*", "u_ahb*/staging_reg*", "u_ahb*/store_wdata_reg*", "u_ahb*/failed_reg"]
+from = ["u_ahb*/held_*", "u_ahb*/staging_reg*", "u_ahb*/result_reg*", "u_ahb*/failed_reg"]
 reason = "address, data and result held by the sender while the request or the acknowledge is up"
 
 [[crossing]]
@@ -103,5 +102,5 @@ reason = "STATUS and interrupt levels from the rx side and the five rate acknowl
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb*/rate_sel_reg"]
+from = ["u_ahb*/rate_reg"]
 reason = "RATE on hclk, brought into each leg of the top's clock mux by a two-flop synchronizer"

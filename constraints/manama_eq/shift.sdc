@@ -10,6 +10,11 @@ set_case_analysis 1 [get_ports test_mode]
 # this mode shifts, so scan_en is held high. the scan outputs are gated by
 # scan_en and would otherwise time a path from the tester back to it
 set_case_analysis 1 [get_ports scan_en]
+# the tester holds both resets inactive while it shifts, like scan_en. in
+# test mode they bypass the synchronizers, and a reset pin timed as a data
+# input would time a path through the bypass to the bus outputs and into
+# the slices' reset pins that no shift takes
+set_case_analysis 1 [get_ports {rx_rst_n hresetn}]
 
 source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
