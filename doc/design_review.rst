@@ -59,8 +59,9 @@ runs by their record in runs/.
      - Serious
      - Flops counted apart, sizes replaced by the first synthesis.
      - runs ``synthesis_sweep``, ``slice_placement`` and ``slice_route``
-       (62.0% at floorplan, 66.7% routed, no router violation), and
-       ``scripts/check_floorplan.py`` on the routed slice and the placed top
+       (62.0% at floorplan, 66.7% routed, no router violation), ``slice_eco``
+       (the same after the ECO), and ``scripts/check_floorplan.py`` on the
+       routed slice and the routed top
    * - R7
      - The SRAM pair left no room in the north-east corner for the port
        registers and the LMS engine.
@@ -68,8 +69,9 @@ runs by their record in runs/.
      - East column of about 55 um with a 12 um strip along the slices, LMS,
        sequencer and AHB south of the SRAMs.
      - runs ``top_placement`` and ``top_route`` (global route of the top with
-       no overflow, also in the east column), and
-       ``scripts/check_floorplan.py``
+       no overflow, also in the east column, and in its second pass a
+       detailed route with no violation), and ``scripts/check_floorplan.py``
+       on the routed top
    * - R8
      - Latency at the ports is 10 cycles, not 9.
      - Minor
@@ -115,8 +117,11 @@ runs by their record in runs/.
      - Minor
      - Matched rise and fall cells on the trunk, rate-switch simulation on
        the routed netlist.
-     - ``test=rate_switch`` on RTL; the simulation on the routed netlist
-       needs the routed top and has not been run
+     - ``test=rate_switch`` on RTL, and ``scripts/rate_switch.py`` on the
+       routed netlists of both levels with their extracted delays (runs
+       ``slice_eco`` and ``top_route``, second pass): no phase under 457 ps
+       at SS or 474 ps at FF at any of the five mux outputs, each switch
+       done within 4.1 rx_slow cycles
    * - S1
      - A burst that ends during its own training leaves gradients in flight
        that would land in the next ONU's set, and a burst lost in mid-preamble

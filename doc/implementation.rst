@@ -344,17 +344,20 @@ view.
 level                     WNS (ps)  TNS (ps)  cells       utilization
 ========================  ========  ========  ==========  ===========
 eq_slice, placed          +6.3      0         -           -
-eq_slice, routed          +9.0      0         52,952      66.7%
+eq_slice, routed          +8.5      0         52,963      66.7%
 manama_eq, placed         0         0         13,545      own cells
-manama_eq, global route   -10.9     -29.8     -           own cells
+manama_eq, global route   -12.4     -12.4     -           own cells
+manama_eq, routed         -26.0     -41.9     16,908      own cells
 ========================  ========  ========  ==========  ===========
 
 The slice's placed figure is that of one coefficient copy a lane (run
 ``slice_clock_tree``), and its routed figure is the sign-off tool's on the
-extracted routes (run ``slice_signoff``). The slice's worst paths run from
-a lane's coefficient copy through 33 levels of logic to a grouped product
-register of stage S4. The top's figure at the global route is that of the
-slices on the common grid of rows and tracks (run ``top_route``).
+extracted routes after the ECO (run ``slice_eco``). The slice's worst paths
+run from a lane's coefficient copy through 33 levels of logic to a grouped
+product register of stage S4. The top's figures at the global route (after
+repair) and routed are the flow's own, on the slices' routed views (run
+``top_route``, second pass); the sign-off tool's figures of the routed top
+stand in that record.
 
 Timing exceptions
 -----------------
@@ -380,6 +383,13 @@ Those that lie inside one clock, and the argument that makes each safe:
 - Top, functional modes: at most one period and no hold check from
   ``rx_rst_n`` and ``hresetn``, each of which ends in a two-flop reset
   synchronizer (crossings, scheme ``reset``).
+
+The top's ``scan_out`` pins come straight from the slices' ``scan_out``
+pins, which the slices' scan-out gates hold low while ``scan_en`` is low.
+The specification budgets them in shift alone, so the functional modes give
+them no budget, as the slice's do. The slice's timing view carries no logic
+function, so the top's timer cannot see the constant, and counts them as
+unconstrained endpoints (a listed miss).
 
 The other exceptions lie between clocks (``hclk`` and the rx clocks, and in
 shift ``scan_clk`` and the rx clocks) and each names its synchronizer or
@@ -484,10 +494,14 @@ Routing
 ``groute`` first takes out the chains of buffers that setup repair strings
 along a side load of a critical net, then routes on the level's signal
 layers with a layer adjustment of 0.25, and repairs against the routed
-estimate. The slice repairs without buffering, by sizing and cloning. The
-top's repair after the global route is switched off, because its wire
-buffers over the slices could not be legalized. ``route`` runs the detailed
-router on the saved guides and writes the count of its violations.
+estimate. Both levels repair setup without buffering, by sizing and
+cloning. The top's repair also inserts no buffer for wire length alone
+(``-max_wire_length 1000``), because such buffers over the slices could not
+be legalized: the slices leave the rows only their channels. The top puts a
+buffer at each port that meets logic (the rule of the ``eco`` stage below)
+before its global route, so that the router takes them with the rest.
+``route`` runs the detailed router on the saved guides and writes the count
+of its violations.
 
 ``eco`` is an engineering change on the routed database. It puts a BUFx2
 beside each port that switches and meets logic with no buffer or inverter on
@@ -529,11 +543,16 @@ written beside each view for the top's tree.
 Open items
 ----------
 
-The slices are now placed on a grid common to the top's rows and the
-slices' M4 and M5 tracks (2.16 um in y, 0.432 um in x), so that their pins
-lie on the top's tracks. The top's detailed route still finds no path for
-12 nets at the SRAM pins. The slices' shift
-hold on the reset input, the clock slew at the reset synchronizer and the
-port buffers of six slice ports need an ECO round that routes only the
-touched nets. The slice's routing breaks corner-spacing and minimum-area
-rules that the router does not check.
+Each open item stands in ``signoff/pending`` with its figures. The slice's
+ECO puts its delay cells behind ``scan_in`` at the pin, and chain 1's first
+flop is far from it (slew at its SI). The slice's insertion delay is over
+its budget at the reset synchronizer, behind the tree builder's delay chain
+on the ungated branch. The top's flow repairs hold in ``func_25g`` alone,
+so shift, where the rx and hclk registers share ``scan_clk``, misses hold
+on the handshake registers and at the scan and AHB inputs. The top's port
+registers spread by 171 ps, since the top's clock mux cells lie apart and a
+wire buffer of the repair sits on its tree; ``test_mode`` is unbuffered,
+since the repair sees a constant; the port-buffer rule takes a hold buffer
+beside logic for a port buffer; and the slices' timing views carry no
+logic function, so the top's timer cannot see that ``scan_out`` is held low
+in the functional modes.

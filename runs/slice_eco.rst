@@ -74,3 +74,51 @@ The second version puts an output's buffer halfway between its driver and
 its pin, gives a clock group one leaf buffer on its first pin's leaf net, and
 adds two HB4xp67 (about 110 ps at SS and 55 ps at FF) after each
 ``scan_in`` buffer.
+
+The second version added 11 cells (six port buffers, four HB4xp67 and one
+leaf buffer) and routed 19 nets again, with no router violation after
+40 minutes on 5 threads. Its whole sign-off run, recorded in
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        51 of 51 items passed
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func_25g/SS: 2 pins over; worst g_lane[2].u_lane/abs_s4_reg[13]/SI 0.5769 ns (at most 0.32),
+              eco_port_delay10527/Y 0.5607 ns (at most 0.32)
+         fail capacitance/shift/SS: 1 pins over; worst eco_port_delay10527/Y 23.51 fF (at most 23.04)
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL eq_slice (not signed off): 25 passed; failed: electrical
+
+=================================  ===========  ===========  ===========
+figure (ns)                        SS           TT           FF
+=================================  ===========  ===========  ===========
+setup slack, ``func_25g``          +0.008       +0.179       +0.227
+setup slack, ``func_12g5``         +0.082       +0.179       +0.228
+setup slack, ``shift``             +0.076       +0.110       +0.128
+hold slack, every mode             +0.023       +0.013       +0.003
+mean clock arrival, rx_fast        0.328        0.253        0.214
+=================================  ===========  ===========  ===========
+
+Static drop 0.24% (1.67 mV), power 10.81 mW at TT (2.30 mW in the clock
+tree), worst clock pin slew 45.0 ps at TT, port registers within 16 ps of
+the mean arrival, utilization 66.7%, no router violation and no DRC marker
+outside the 13 rules that stock blocks break too.
+
+The one miss is the ECO's own: the delay cells go where the port buffer
+goes, at the pin, and chain 1's first flop stands far from ``scan_in[1]``,
+so the last HB4xp67 drives that wire. The next version puts each delay cell
+beside the loads it drives; it waits for the next pass, since the slice's
+timing views, and so the top's whole build from its clock tree, follow every
+change of the slice.
+
+The project's own checks on this slice: the scan shift passes both chains
+(1,647 flops each) with no wrong bit, the four-state reset leaves no
+control output unknown, the rate switch keeps every phase at 465 ps or more
+at SS and 474 ps or more at FF and ends within 3.7 rx_slow cycles, and SLVT
+cells are 23.2% of the cells. The clock tree script finds 74.2 ps of skew
+(budget 80 ps) and 390.7 ps of insertion at SS (budget 350 ps): the worst
+pins are the reset synchronizer's, behind the tree builder's delay chain on
+the ungated branch and the ECO's leaf buffer; the mean is 328.2 ps.
+
+.. image:: slice_eco.png

@@ -25,8 +25,14 @@ slice, one coefficient copy a lane         groute        +0.1      0         +25
 slice, one coefficient copy a lane         final         +9.0      0         +27.1      0         15,869     6,911
 top, on the slice's global-route views     clock         +41.4     0         +24.5      -         not run    -
 top, on the slice's global-route views     groute        -348.0    -5,138.6  -9.0       0         not run    2,515
+slice, ECO on the clean routes             final         +8.5      0         +23.2      0         0          6,880
+top, SRAMs on track, trunks to the slices  clock         +7.1      0         +18.2      -         not run    -
+top, SRAMs on track, trunks to the slices  groute        -12.4     -12.4     +28.6      0         not run    -
+top, SRAMs on track, trunks to the slices  final         -26.0     -41.9     +25.1      0         0          2,556
 =========================================  ============  ========  ========  =========  ========  =========  ==========
 
 The records of the runs that decided something are the synthesis sweep, the
 slice placement, the top placement, the slice clock tree, the slice route,
-the slice sign-off and the top clock tree and route.
+the slice sign-off, the slice's ECO and the top clock tree and route. The
+top's routed row is the flow's own report on the extracted routes; the
+sign-off figures of both levels stand in runs/signoff.csv.

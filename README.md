@@ -10,26 +10,32 @@ holds the sample window, a sign-error LMS engine that trains on each burst's
 preamble, the burst sequencer, a per-ONU coefficient store of two 256x128
 SRAMs and an AHB-Lite slave.
 
-![routed eq_slice, run slice_route](runs/slice_route.png)
+![routed manama_eq, run top_route](runs/top_route_final.png)
 
 ## Status
 
-The design is **not signed off**. The slice is routed, streamed to GDS and
-has had a whole sign-off run in every mode, with its misses in
-`signoff/pending`. The top has its scan segments and clock tree and is
-routed globally with no overflow, but its detailed route finds no path for
-12 nets at the SRAM pins, so it has no routed database, GDS or sign-off run
-yet.
-The slice's layout figures below come from commit 92aeac5 and the top's from
-commit af70f9d, with the runs named in the table (records in `runs/`), and
-the bench and sign-off figures from the runs of those commits and the ones
-before them.
+The design is **not signed off**. Both levels are routed with no router
+violation, streamed to GDS and have had a whole sign-off run in `func_25g`,
+`func_12g5` and `shift`, recorded in `runs/signoff.csv`; every miss stands in
+`signoff/pending` with its figures. The slice's run passed 25 checks and
+missed one (electrical, at two pins that its own ECO made). The top's run
+ended `SIGNOFF OPEN`: 24 checks passed (DRC, LVS, routing, IR drop, power,
+equivalence, gate-level simulation, crossings, SDC among them) and slack,
+clocks, electrical, constrained and levels are open (run `top_route`,
+second pass).
+
+The layout figures below come from the build of commit 5e00669 (flow and
+RTL), with the constraints and sign-off configuration of the commit that
+lands them, and the runs named in the table (records in `runs/`). Earlier
+figures of the slice (runs `slice_route`, `slice_signoff`) were measured on
+a database whose wires OpenROAD's extraction had rewritten; run `slice_eco`
+tells how that was found and mended.
 
 RTL freeze is declared at commit bcaff6c. Later RTL changes need a reason
 from a report, a review or a failing test. The last two changes before the
 freeze came from runs: each slice lane registers its own copy of the delayed
 coefficients (run `slice_clock_tree`), and the clock gate instantiates the
-kit's ICG (run `slice_signoff`).
+kit's ICG (run `slice_signoff`). No RTL changed after the freeze.
 
 The first synthesis put every allowed tap count near twice the estimated
 cell count, so the design uses three taps, the value nearest the estimate.
@@ -42,47 +48,57 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | throughput, 12.5G | 24 symbols a cycle | 24.000 | bench `test=workload +rate=12g5` |
 | latency, ADC word to soft decision | at most 12 cycles | 10 | bench `test=workload` |
 | training convergence (R1) | mean error under a tenth of the first word's | 304 to 14 (0.046) over 400 words | model test, bench `test=training` |
-| setup, slice, routed, with OCV | met in every mode and corner | func_25g +9 ps at SS, +199 ps at TT, +242 ps at FF; func_12g5 +112 ps at SS | `slice_signoff` |
-| hold, slice, routed | met in every mode and corner | func +27 / +16 / +4 ps at SS / TT / FF; **shift -118 ps** at SS on 2 endpoints | `slice_signoff` |
-| setup, top | met in every mode and corner | **not routed**; -10.9 ps at the global route | `top_route` |
-| slice utilization | 62% | 62.0% at floorplan, 66.7% routed | `slice_signoff`, `scripts/check_floorplan.py` |
-| top channels | at most 10 um | 2.7 um | `top_placement` |
+| setup, slice, routed, with OCV | met in every mode and corner | func_25g +8.5 ps at SS, +179 ps at TT, +227 ps at FF; func_12g5 +82 ps and shift +76 ps at SS | `slice_eco` |
+| hold, slice, routed | met in every mode and corner | +23 / +13 / +3 ps at SS / TT / FF in every mode | `slice_eco` |
+| setup, top, routed | met in every mode and corner | func_25g +26.4 ps at SS, +207 ps at TT, +302 ps at FF; func_12g5 +56 ps and shift +75 ps at SS | `top_route` |
+| hold, top, routed | met in every mode and corner | func +25 / +13 ps at SS / TT and **-28 ps at FF** (18 MAC input paths); **shift -108 / -94 / -86 ps** (113 to 202 endpoints) | `top_route` |
+| slice utilization | 62% | 62.0% at floorplan, 66.7% routed | `slice_eco`, `scripts/check_floorplan.py` |
+| top channels | at most 10 um | 1.35, 3.51 and 1.35 um, routed | `scripts/check_floorplan.py` |
 | outline | about 3:2 | 289.3 x 194.9 um (1.48 to 1) | `top_placement` |
-| SLVT share | at most 32% of cells | slice 23.2% routed, top 9.9% at the global route | `scripts/slvt_share.py`, `top_route` |
-| insertion delay, slice | at most 350 ps | **368 ps** at SS, mean 328 ps | `scripts/clock_tree.py` |
-| skew, slice | at most 80 ps | 51.8 ps at SS | `scripts/clock_tree.py` |
-| insertion delay and skew across the hierarchy | 600 ps, 100 ps | not measured (top not routed) | |
-| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6; top routed globally on M2 to M7 | `slice_route`, `top_route` |
-| static IR drop | slice 0.5%, top 1.5% | slice 0.26% | `slice_signoff` |
-| power | - | slice 10.8 mW at TT, 2.3 mW of it in the clock tree | `slice_signoff` |
-| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice: 3.7 and 3.2 cycles, shortest phases 465 ps at SS and 474 ps at FF; routed top not run, and on the top's clock-stage database its own mux shows **445 ps** low at SS (452 ps at FF) | `scripts/rate_switch.py` |
-| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops, no wrong bit; top not run | `scripts/scan_shift.py` |
-| reset, four-state | no control output unknown | routed slice: none unknown; top not run | `scripts/reset_sim.py` |
-| cells, slice | about 28,000 | 51,165 synthesized, 52,952 routed | `slice_signoff` |
-| coverage, lines and branches | 90% | top 98.8% and 97.7%, slice 100% and 100% | `signoff --only coverage` |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels | `signoff --only mutants` |
+| SLVT share | at most 32% of cells | slice 23.2%, top 10.2%, routed | `scripts/slvt_share.py` |
+| insertion delay, slice | at most 350 ps | **390.7 ps** at SS (reset synchronizer), mean 328.2 ps | `scripts/clock_tree.py` |
+| skew, slice | at most 80 ps | 74.2 ps at SS | `scripts/clock_tree.py` |
+| insertion delay, block pin to flop | at most 600 ps | **618.9 ps** at SS (a sequencer register), mean 465.0 ps | `scripts/clock_tree.py` |
+| skew across the hierarchy at port registers | at most 100 ps | **102.8 ps** at SS in func_25g, **130.3 ps** in shift | `scripts/clock_tree.py` |
+| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7 | `slice_eco`, `top_route` |
+| static IR drop | slice 0.5%, top 1.5% | slice 0.24%, top 1.38% | `slice_eco`, `top_route` |
+| power | - | slice 10.81 mW at TT, 2.30 mW of it in the clock tree; top 63.6 mW at TT, of which the SRAMs 55.1 mW as their views state and the top's clock trees 4.0 mW | `slice_eco`, `top_route` |
+| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice and routed top: at most 4.1 cycles; shortest phase 457 ps at SS (the top's own mux, low) and 474 ps at FF | `scripts/rate_switch.py` |
+| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops; routed top: 8 chains through 13 lockup latches; no wrong bit | `scripts/scan_shift.py` |
+| reset, four-state | no control output unknown | routed slice and routed top: none unknown | `scripts/reset_sim.py` |
+| cells, slice | about 28,000 | 51,165 synthesized, 52,963 routed | `slice_eco` |
+| coverage, lines and branches | 90% | top 98.8% and 97.7%, slice 100% and 100% | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | pass at both levels | `signoff` mutants |
 
-Closed in this pass: scan stitching at both levels (two slice chains of 1,647
-flops, eight top segments with 13 lockup latches), the clock trees of both
-levels, the slice's routing with no router violation, its GDS, its hand-off
-views (netlist, SPEF, DEF, the resolved SDC of each mode, the pin order and
-the timing views at SS, TT and FF), and its sign-off checks gatesim, equiv,
-rtl, structure, crossings, placement, grid, power, ir, corners, parasitics,
-sdc, constrained, exceptions, bench, coverage and mutants.
+Closed in this pass: the slice's routing, DRC and LVS misses (extraction had
+rewritten the saved routes), the slice's shift hold (an exception into the
+reset synchronizer's first stage, argued in the implementation manual, and
+delay cells behind `scan_in`), its reset-synchronizer clock slew and port
+buffers (an ECO on the routed slice), the top's detailed
+route (the SRAMs on the track grid), the top's clock gates balanced by the
+tree builder with trunks of their own to the slices, the top's repair after
+the global route, and the own simulations and measurements across the
+hierarchy on the routed top.
 
 Open, with figures in `signoff/pending` and the run records:
-- the slice's routing and DRC faults (corner spacing, minimum area, via
-  enclosure on M2 to M5), which the router does not check;
-- 3 wires of the slice missing from its GDS;
-- shift hold on the slice's reset input, the reset synchronizer's clock slew,
-  and port buffers on six slice ports;
-- the slice's insertion delay (368 ps against 350 ps);
-- the top's detailed route (12 nets at the SRAM pins find no path), its
-  repair after global routing, and then its GDS and whole sign-off run;
-- the ECO stage, whose first round reopened every net of the slice;
-- the project's own simulations on the top (scan shift, four-state reset,
-  rate switch on the routed netlist) and flat timing across the hierarchy,
-  which need the routed top;
+- the slice's ECO puts the delay cells behind `scan_in[1]` at the pin, far
+  from chain 1's first flop (577 ps of slew there);
+- the slice's insertion delay (390.7 ps at the reset synchronizer against
+  350 ps), and across the hierarchy 618.9 ps against 600 ps and a port
+  register spread of 102.8 ps (130.3 ps in shift) against 100 ps;
+- the top's hold: 18 MAC input paths at FF, and in shift 113 to 202
+  endpoints, since the flow repairs hold in `func_25g` alone;
+- the top's port register spread (171 ps against 48 ps in its own run) and
+  one clock pin slew of 89 ps at TT;
+- the top's `test_mode` net, unbuffered (1.5 ns of slew), and 13 ports
+  that meet logic beside a hold buffer;
+- the top's `scan_out` pins, which the slices hold low in the functional
+  modes, count as unconstrained, since the slices' timing views carry no
+  logic function (the flow's `check` stage stops on them too);
+- flat timing across the hierarchy (both routed netlists, each copy's
+  SPEF): setup met in every mode (+7.3 ps at SS in `func_25g`), hold missed
+  at FF in the functional modes by 32.0 ps (10.5 ps on paths that cross
+  the hierarchy) and in shift by 103.6 ps at SS (the top's own paths);
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds).
 
