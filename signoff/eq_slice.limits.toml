@@ -40,3 +40,10 @@ uncertainty_ns = [0.008, 0.060]
 name = "*"
 modes = ["shift"]
 uncertainty_ns = [0.008, 0.300]
+
+# outline, from the RTL freeze: the slice's core at 62% utilization of its
+# synthesized scan netlist, with the core margin (10,663 um2 in the first
+# full pass)
+[[goal]]
+figure = "die_area_um2"
+max = 10700.0

@@ -114,3 +114,15 @@ min = 24.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12.0
+
+# training loop: an error reaches the coefficient it updates within 8 cycles
+[[goal]]
+figure = "bench_training_loop_cycles"
+max = 8.0
+
+# outline, from the RTL freeze: four slices at 62% utilization, channels of
+# at most 10 um, the window column and the east column with both SRAMs, at
+# about 3:2 (57,868 um2 in the first full pass)
+[[goal]]
+figure = "die_area_um2"
+max = 58500.0

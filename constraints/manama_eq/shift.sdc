@@ -31,8 +31,13 @@ set_output_delay {*}$tester -min 0 $outputs
 # RATE, on scan_clk in shift, still enters the select synchronizers of the
 # clock muxes. the slices' timing views also give their ports on the rx
 # clocks alone, while in shift the slice registers run on scan_clk and the
-# slice's own sign-off times those ports. each direction gets one period of
-# the capturing clock, with no hold check
+# slice's own sign-off times those ports. a view cannot carry scan_clk arcs
+# as well: a Liberty model has one set of arcs for every mode, and the slice
+# picks scan_clk by case analysis on test_mode inside, which the model
+# cannot hold, so the functional modes would time the same ports against
+# scan_clk too. each direction gets one period of the capturing clock, with
+# no hold check here, and the flat shift run across both levels times every
+# chain handover and slice port for hold
 set_max_delay 964.5 -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks rx_fast]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks rx_fast]
 # into the slow legs

@@ -1,5 +1,5 @@
 set design eq_slice
-set stages {synth scan floorplan pins taps pdn global_place resize detail_place scan_chains clock groute route eco final report abstract check gds handoff}
+set stages {synth scan floorplan pins taps pdn global_place resize detail_place scan_chains clock clock_hold groute groute_hold route eco final report abstract check gds handoff}
 
 # synthesis
 set synth_sources [concat \
@@ -64,6 +64,19 @@ set place_density 0.70
 set place_padding 1
 set setup_margin 0.0
 
+# a buffer at every port as the first repair. the test pins, held by case
+# analysis in every mode, get their buffer trees in the same step
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_constants {test_mode scan_en}
+
+# spare cells, about 1% of the cells, in groups over the core
+set spare_cells {
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+}
+set spare_grid {16 3}
+
 # clock tree, estimated on M5, whose resistance is a third of the platform's
 # clock wire figure. SLVT buffers keep the insertion under budget
 set clock_wire_layer M5
@@ -76,9 +89,21 @@ set clock_cell_masters {
   *u_clock_mux*u_test_mux AO22x2_ASAP7_75t_SL
   *u_icg ICGx4_ASAP7_75t_SL
 }
+# the mux gates and enable flops, beside the clock pins
+set clock_mux_cells {
+  *u_clock_mux*u_fast_and *u_clock_mux*u_slow_and *u_clock_mux*u_rate_or
+  *u_clock_mux*u_test_mux *u_clock_mux*u_test_inv *u_clock_mux*en_*_reg
+}
+set clock_mux_ports {rx_fast rx_slow scan_clk}
+set clock_mux_output {*u_clock_mux*u_test_mux Y BUFx12f_ASAP7_75t_SL}
 set hold_margin 10.0
 # hold buffers near the srams and the slice pins may need to move far
 set clock_max_displacement 100
+
+# hold repair in every mode, each in a session of its own, after the tree
+# and after the global route. func_25g comes last, since its setup binds
+set clock_hold_modes {shift func_12g5 func_25g}
+set groute_hold_modes {shift func_12g5 func_25g}
 
 # routing
 set route_adjustment 0.25
@@ -86,21 +111,6 @@ set groute_repair_args -skip_buffering
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
-
-# the engineering change on the routed slice: a buffer at each port that
-# meets logic directly, and a leaf buffer of its own for the reset
-# synchronizer, which the tree left at the end of a long wire
-set port_buffer_cell BUFx2_ASAP7_75t_R
-# held by case analysis in every mode
-set port_constants {test_mode scan_en}
-set eco_clock_buffer_cell BUFx4_ASAP7_75t_SL
-set eco_clock_groups {
-  {u_reset_sync/u_sync/stage_reg[0]/CLK u_reset_sync/u_sync/stage_reg[1]/CLK}
-}
-# the first flop of each chain stands beside the scan_in pins, and shift's
-# input budget leaves it 29 ps short of hold at SS and 25 ps at FF; two
-# delay cells after the port buffer give it about 110 and 55 ps
-set port_delays {scan_in* HB4xp67_ASAP7_75t_R 2}
 
 # threads of the routing stages
 set route_threads 10

@@ -69,6 +69,45 @@ foreach {pattern name} [setup_value clock_cell_masters] {
   puts "clock cells $pattern: $swapped to $name"
 }
 
+# the clock muxes' gates and enable flops stand together beside the clock
+# pins, fixed before the tree. placed by their loads, a mux's last gate
+# stood over a hundred microns from the others, behind a long weak wire
+set mux_cells {}
+foreach inst [$block getInsts] {
+  foreach pattern [setup_value clock_mux_cells] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend mux_cells $inst
+    }
+  }
+}
+if {[llength [setup_value clock_mux_cells]] > 0} {
+  if {[llength $mux_cells] == 0} {
+    error "no clock mux cell matches [setup_value clock_mux_cells]"
+  }
+  set x 0
+  set y 0
+  foreach port [setup_value clock_mux_ports] {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength [setup_value clock_mux_ports]]
+  set core [$block getCoreArea]
+  set margin [ord::microns_to_dbu 1.0]
+  set x [expr {min(max($x / $count, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y / $count, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  foreach inst $mux_cells {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+
+  detailed_placement
+  foreach inst $mux_cells {
+    $inst setPlacementStatus FIRM
+    puts "clock mux cell [$inst getName] at [$inst getLocation]"
+  }
+}
+
 repair_clock_inverters
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}[setup_value clock_tree_args]
@@ -124,6 +163,27 @@ dict for {name buffer} $delays {
   odb::dbNet_destroy $output
 }
 puts "delay buffers taken off the clock mux flops: [dict size $delays]"
+
+# the mux's last gate is weak, and the tree builder puts its root buffer at
+# the centre of the sinks. a strong buffer beside the mux drives that wire.
+# it delays every register of the mux alike
+if {[llength [setup_value clock_mux_output]] > 0} {
+  lassign [setup_value clock_mux_output] pattern pin cell
+  set output ""
+  foreach inst $mux_cells {
+    if {[string match $pattern [$inst getName]]} {
+      set output [$inst findITerm $pin]
+    }
+  }
+  if {$output eq ""} {
+    error "no clock mux cell matches $pattern"
+  }
+  lassign [$output getAvgXY] found x y
+  insert_buffer -net [[$output getNet] getName] -buffer_cell $cell \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_mux_drive -net_name clock_mux_drive_net
+  puts "clock mux drive on [[$output getNet] getName]"
+}
 
 # the instance at the root of a tree leaf, through the tree's buffers
 proc tree_root {net} {
@@ -287,6 +347,117 @@ if {[setup_value clock_balance] ne ""} {
     estimate_parasitics -placement
     sta::worst_slack -max
   }
+}
+
+# registers on the level's port paths are clocked within a limit of their
+# mean, since the port budgets count from that mean. a late one moves to the
+# leaf net of a register nearby on the same tree whose clock comes nearer
+# the mean
+proc register_latency {pin} {
+  foreach {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    if {[dict exists $corners slow]} {
+      return [list $clock [sta::time_sta_ui [dict get $corners slow]]]
+    }
+  }
+  return ""
+}
+
+proc on_macro {pin} {
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+if {[setup_value clock_port_limit] ne ""} {
+  sta::worst_slack -max
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  # the test pins, held in every mode, time no port path
+  set held [concat [setup_value port_constants] $scan_enable_port]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && $name ni $held && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set ends [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]]
+  set facing [dict create]
+  foreach pin $ends {
+    if {[$pin is_top_level_port] || [on_macro $pin]} {
+      continue
+    }
+    foreach other [get_pins -of_objects [$pin instance]] {
+      if {[get_property $other is_register_clock]} {
+        set found [register_latency $other]
+        if {$found ne ""} {
+          dict set facing [get_full_name $other] $found
+        }
+      }
+    }
+  }
+  set sums [dict create]
+  dict for {name found} $facing {
+    lassign $found clock latency
+    dict lappend sums $clock $latency
+  }
+  set means [dict create]
+  dict for {clock values} $sums {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "port registers on %s: %d, mean %.1f ps" $clock [llength $values] [dict get $means $clock]]
+  }
+
+  # register clock pins by leaf net, with their latency, for the search
+  set leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[on_macro $pin]} {
+      continue
+    }
+    set found [register_latency $pin]
+    if {$found ne ""} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend leaves [[$iterm getNet] getName] [list $iterm [lindex $found 1]]
+    }
+  }
+  set reach [ord::microns_to_dbu [setup_value clock_port_reach]]
+  set moved 0
+  dict for {name found} $facing {
+    lassign $found clock latency
+    set mean [dict get $means $clock]
+    if {$latency - $mean <= $clock_port_limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set root [tree_name [tree_root [$iterm getNet]]]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_error [expr {abs($latency - $mean)}]
+    dict for {net members} $leaves {
+      set leaf [[ord::get_db_block] findNet $net]
+      if {$leaf eq [$iterm getNet] || [tree_name [tree_root $leaf]] ne $root} {
+        continue
+      }
+      foreach member $members {
+        lassign $member other other_latency
+        lassign [$other getAvgXY] found ox oy
+        if {abs($ox - $x) + abs($oy - $y) <= $reach && abs($other_latency - $mean) < $best_error} {
+          set best $leaf
+          set best_error [expr {abs($other_latency - $mean)}]
+        }
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "%s: %.1f ps, to %s" $name $latency [$best getName]]
+    }
+  }
+  puts "port registers moved to another leaf: $moved"
+  estimate_parasitics -placement
+  report_corners "after the port registers"
 }
 
 # the tree's buffers are legalized without the placement padding, which

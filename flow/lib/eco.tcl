@@ -1,8 +1,7 @@
 source $::env(FLOW_LIB)/common.tcl
 
-# an engineering change on the routed database. a buffer goes at each port
-# that meets logic with none between, and the register clock pins that a
-# level lists go on a leaf buffer of their own. the cells already placed stay
+# an engineering change on the routed database. the register clock pins
+# that a level lists go on a leaf buffer of their own. the cells already placed stay
 # where they are, and only the nets whose pins changed are routed again.
 #
 # extraction rewrites the wires that it measures (OpenROAD issue
@@ -33,14 +32,6 @@ proc touch_inst {inst} {
 source $::env(FLOW_LIB)/ports.tcl
 
 global_route -start_incremental
-
-# ports that switch and meet logic with no buffer on their net, where the
-# level has not buffered them before its global route
-if {[setup_value port_buffer_cell] ne ""} {
-  foreach net [insert_port_buffers eco] {
-    touch_net $net
-  }
-}
 
 # register clock pins that sit far from the leaf buffer that drives them.
 # each group gets one leaf buffer at its centre, on the leaf net of its first

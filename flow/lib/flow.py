@@ -16,15 +16,15 @@ LIB = ROOT / "flow" / "lib"
 
 # stages that write a database, in flow order
 CHAIN = ["synth", "scan", "floorplan", "pins", "macros", "taps", "pdn",
-         "global_place", "resize", "detail_place", "scan_chains", "clock", "groute",
-         "route", "eco", "final"]
+         "global_place", "resize", "detail_place", "scan_chains", "clock", "clock_hold", "groute",
+         "groute_hold", "route", "eco", "final"]
 
 # stages that read the last database of the chain and write reports or views
 SIDE = ["report", "abstract", "check", "gds", "handoff"]
 
 # stages that read the constraints
-TIMED = {"global_place", "resize", "detail_place", "clock", "groute", "route", "eco",
-         "report", "abstract", "check", "handoff"}
+TIMED = {"global_place", "resize", "detail_place", "clock", "clock_hold", "groute", "groute_hold",
+         "route", "eco", "report", "abstract", "check", "handoff"}
 
 # the modes' constraints that the flow's stages leave to the hand-off views
 # and to the sign-off, and the stages that read them
@@ -111,6 +111,9 @@ class Level:
             own = self.flow_dir / f"{stage}{suffix}"
             if own.exists():
                 return own
+        # the hold stages after the tree and after the global route share one script
+        if stage.endswith("_hold"):
+            return LIB / "hold.tcl"
         shell = LIB / f"{stage}.sh"
         return shell if shell.exists() else LIB / f"{stage}.tcl"
 
@@ -128,11 +131,14 @@ class Level:
         index = chain.index(stage)
         return chain[index - 1] if index else None
 
-    def sdc(self):
-        path = ROOT / "constraints" / self.name / "func_25g.sdc"
+    def sdc(self, mode="func_25g"):
+        path = ROOT / "constraints" / self.name / f"{mode}.sdc"
         if path.exists():
             return path
-        return self.build / "scratch" / "func_25g.sdc"
+        return self.build / "scratch" / f"{mode}.sdc"
+
+    def modes(self, stage):
+        return self.setup.get(f"{stage}_modes", "").split()
 
     def texts(self, stage):
         scripts = [self.script(stage), LIB / "platform.tcl"]
@@ -159,6 +165,8 @@ class Level:
             used.update(re.findall(r"\$(?:::)?\{?(\w+)", text))
             used.update(re.findall(r"setup_value (\w+)", text))
         parts += [f"{name}={self.setup[name]}" for name in sorted(used) if name in self.setup]
+        if self.modes(stage):
+            parts.append(f"modes={' '.join(self.modes(stage))}")
         if stage == "synth":
             for source in self.setup["source_file"]:
                 parts.append(f"{source}:{file_hash(self.source_path(source))}")
@@ -168,7 +176,8 @@ class Level:
                 # the level's own constraints. only the hand-off views read
                 # the modes other than the main one
                 for path in sorted((ROOT / "constraints" / self.name).rglob("*")):
-                    if path.is_file() and (stage in ALL_MODES or path.name not in OTHER_MODES):
+                    if path.is_file() and (stage in ALL_MODES or self.modes(stage)
+                                           or path.name not in OTHER_MODES):
                         parts.append(f"{path.relative_to(ROOT)}:{file_hash(path)}")
             else:
                 parts.append(f"{sdc}:{file_hash(sdc)}")
@@ -285,11 +294,25 @@ class Runner:
         else:
             command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, str(script)]
 
-        # a stage with corners runs once for each, each corner in a session of its own
+        # a stage with corners runs once for each, each corner in a session of its own.
+        # a stage with modes runs once for each mode in turn, each session on the
+        # database of the one before, with that mode's constraints
         corners = level.setup.get(f"{stage}_corners", "").split() or [""]
-        for corner in corners:
-            suffix = f"_{corner}" if corner else ""
-            env["FLOW_CORNER"] = corner
+        modes = level.modes(stage)
+        sessions = [("corner", corner) for corner in corners] if not modes else \
+            [("mode", f"{index}_{mode}") for index, mode in enumerate(modes)]
+        for kind, name in sessions:
+            suffix = f"_{name}" if name else ""
+            if kind == "corner":
+                env["FLOW_CORNER"] = name
+            else:
+                mode = name.split("_", 1)[1]
+                env["FLOW_MODE"] = mode
+                env["FLOW_SDC"] = str(level.sdc(mode))
+                if partial.exists():
+                    previous = output.with_name(output.name + ".previous")
+                    partial.replace(previous)
+                    env["FLOW_INPUT"] = str(previous)
             partial.unlink(missing_ok=True)
             log = level.build / "logs" / f"{stage}{suffix}.log"
             print(f"[{level.name}] {stage}{suffix}: running {os.path.relpath(script, ROOT)} "

@@ -28,16 +28,6 @@ proc remove_buffer_chains {} {
 }
 remove_buffer_chains
 
-# a buffer at each port, beside its pin, where the level asks for it
-if {[setup_value buffer_ports] == 1} {
-  buffer_ports -inputs -outputs
-}
-# or only at the ports that meet logic with no buffer, as the eco stage
-# would, so that the buffers are routed with the rest
-if {[setup_value groute_port_buffers] == 1} {
-  source $::env(FLOW_LIB)/ports.tcl
-  insert_port_buffers groute
-}
 detailed_placement -max_displacement $clock_max_displacement
 
 global_route -congestion_report_file ${prefix}_congestion.rpt -verbose

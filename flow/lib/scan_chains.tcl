@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set lockup_master [$db findMaster $lockup_cell]
 set gate_master [$db findMaster $scan_gate_cell]
-set scan_enable [$block findNet $scan_enable_port]
+set scan_enable ""
 
 proc location {inst} {
   set box [$inst getBBox]
@@ -93,13 +93,39 @@ proc take_input {iterm} {
   }
 }
 
-# a port's net, emptied of the tie cell that synthesis left on it
+# a port's net behind its port buffer, emptied of the tie cell that
+# synthesis left on it
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
   }
   set net [$bterm getNet]
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend buffers $iterm
+    }
+  }
+  set inner [expr {[$bterm getIoType] eq "INPUT" ? "Y" : "A"}]
+  if {[llength $buffers] == 1 && [llength [$net getITerms]] == 1} {
+    set net [[[[lindex $buffers 0] getInst] findITerm $inner] getNet]
+  } else {
+    # a scan port that synthesis left unused or tied has no buffer yet
+    set box [$bterm getBBox]
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    set buffer [add_cell [[ord::get_db] findMaster $::port_buffer_cell] scan_port_buffer_[string map {[ _ ] {}} $name] [list $x $y]]
+    set outer $net
+    set net [new_net scan_port_net_[string map {[ _ ] {}} $name]]
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm [expr {$inner eq "Y" ? "A" : "Y"}]] connect $outer
+    [$buffer findITerm $inner] connect $net
+  }
   foreach iterm [$net getITerms] {
     if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
       odb::dbInst_destroy [$iterm getInst]
@@ -107,6 +133,8 @@ proc port_net {name} {
   }
   return $net
 }
+
+set scan_enable [port_net $scan_enable_port]
 
 # a link from the output net of one element to the scan input of the next,
 # with a lockup latch where the clock tree changes
@@ -161,6 +189,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach root [lsort [dict keys $trees]] {
     lappend order {*}[snake [dict get $trees $root] $width]
   }
+
+  # the chain starts at whichever end lies nearer its scan_in pin
+  set box [[$block findBTerm scan_in\[$chain\]] getBBox]
+  set distances {}
+  foreach inst [list [lindex $order 0] [lindex $order end]] {
+    lassign [location $inst] x y
+    lappend distances [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+  }
+  if {[lindex $distances 1] < [lindex $distances 0]} {
+    set order [lreverse $order]
+  }
   lappend segments $order
 }
 
@@ -205,6 +244,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$gate findITerm Y] connect [port_net scan_out\[$chain\]]
   }
   puts $handle "chain $chain length [llength $order]"
+}
+
+# the top's scan outputs come from the slices' chains. each gets a gate on
+# scan_en beside its pin, so that case analysis makes it a constant outside
+# shift, as it is in the slices
+if {[info exists scan_handover]} {
+  foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} {
+      continue
+    }
+    set net [port_net [$bterm getName]]
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set gate [add_cell $gate_master ${name}_gate [list $x $y]]
+    set inner [new_net ${name}_chain]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+    }
+    [$gate findITerm A] connect $inner
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $net
+    puts $handle "gate [$gate getName] on [$bterm getName]"
+  }
 }
 puts $handle "lockups $lockups"
 close $handle

@@ -1,5 +1,5 @@
 set design manama_eq
-set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock groute route eco final report check gds handoff}
+set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock clock_hold groute groute_hold route eco final report check gds handoff}
 set blocks {eq_slice}
 
 # synthesis, with the slice as a black box
@@ -80,6 +80,20 @@ set place_density 0.65
 set place_padding 1
 set setup_margin 0.0
 
+# a buffer at every port as the first repair. the test pins, held by case
+# analysis in every mode, get their buffer trees in the same step
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_constants {test_mode scan_en}
+
+# spare cells, about 1% of the top's own cells, in groups over the core
+# outside the slices and srams
+set spare_cells {
+  INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+  AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+}
+set spare_grid {12 8}
+
 # clock tree. the sram clock pins are hung on the register tree afterwards
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
@@ -92,9 +106,21 @@ set clock_cell_masters {
   *u_clock_mux*u_test_mux AO22x2_ASAP7_75t_SL
   *u_icg ICGx4_ASAP7_75t_SL
 }
+# the mux gates and enable flops, beside the clock pins
+set clock_mux_cells {
+  *u_clock_mux*u_fast_and *u_clock_mux*u_slow_and *u_clock_mux*u_rate_or
+  *u_clock_mux*u_test_mux *u_clock_mux*u_test_inv *u_clock_mux*en_*_reg
+}
+set clock_mux_ports {rx_fast rx_slow scan_clk}
+set clock_mux_output {*u_clock_mux*u_test_mux Y BUFx12f_ASAP7_75t_SL}
 set hold_margin 10.0
 # hold buffers near the srams and the slice pins may need to move far
 set clock_max_displacement 400
+
+# hold repair in every mode, each in a session of its own, after the tree
+# and after the global route. func_25g comes last, since its setup binds
+set clock_hold_modes {shift func_12g5 func_25g}
+set groute_hold_modes {shift func_12g5 func_25g}
 
 # the slices' clock pins are taken off the tree builder's nets and get
 # trunks of their own after the tree, so that the tree builder balances the
@@ -109,13 +135,15 @@ set clock_leaf_offset 4.0
 set clock_macro_levels 2
 set clock_balance {u_clock_mux/u_test_mux/Y u_slice_*/rx_fast eq_slice_ss_latency.txt}
 set clock_delay_cell BUFx4_ASAP7_75t_SL
+# the sign-off holds registers on port paths within 5% of the period of
+# their mean. late ones move to a leaf net nearby, up to 40 um away
+set clock_port_limit 40.0
+set clock_port_reach 40.0
 set clock_balance_step 20.0
 set clock_balance_limit 16
 
-# routing, with a buffer at every port, since the top's pins lie far from
-# the registers behind them
+# routing
 set route_adjustment 0.25
-set buffer_ports 0
 # repair after the global route sizes and clones for setup, and inserts no
 # buffers for wire length alone: such buffers over the slices could not be
 # legalized (DPL-0036), since the slices leave the rows only their channels
@@ -125,13 +153,6 @@ set groute_repair_design_args {-max_wire_length 1000}
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
-
-# a buffer at each port that meets logic directly, put in before the
-# global route so that the router takes it with the rest
-set groute_port_buffers 1
-set port_buffer_cell BUFx2_ASAP7_75t_R
-# held by case analysis in every mode
-set port_constants {test_mode scan_en}
 
 # threads of the routing stages
 set route_threads 10
