@@ -4,20 +4,24 @@ Design review
 The plan was reviewed against the requirements before design work started,
 by readers who had no part in it and who worked concrete cases through it.
 Fifteen faults were shown (R1 to R15), and each was fixed in the plan. A
-second reading of the plan against the requirements gave the case S1. The
-table keeps the failing case, its severity, the fix, and the bench run or
-flow run that covers it. Bench runs are named by their plusargs, and flow
-runs by their record in runs/.
+second reading of the plan against the requirements gave the cases S1 to
+S6, each checked on the design as it stands. The table keeps the failing
+case, its severity, the fix or the reason for none, what covers it and its
+state. Bench runs are named by their plusargs, and flow runs by their
+record in runs/. The probes are the assertions and counters of
+``tb/manama_eq_probes.sv``, built into the bench for the review runs (see
+the testbench description, section Probes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 35 8 30 22
+   :widths: 5 30 8 25 24 8
 
    * - Item
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State
    * - R1
      - With ``e = y - A d`` added into the accumulator, a single tap moved
        away from its optimum on every word, and the mean error grew over a
@@ -25,6 +29,7 @@ runs by their record in runs/.
      - Serious
      - The update subtracts: ``acc = sat24(acc - (G >> mu))``.
      - Model test of the two-tap convergence; bench run ``test=training``
+     - Fixed
    * - R2
      - The platform's SRAM model ORs each write into the row and drives X
        when idle, so a row could not be written clean.
@@ -32,6 +37,7 @@ runs by their record in runs/.
      - Own model of ``fakeram_256x128`` with a plain write, named as the
        macro's model; the wrapper registers the read data.
      - ``test=store`` (0x555 then 0xAAA commit, reload after write-back)
+     - Fixed
    * - R3
      - Bursts took whichever announcement was left, so a lost or late
        announcement trained one ONU from another's row, and an rx reset made
@@ -42,11 +48,13 @@ runs by their record in runs/.
        ``adc_burst`` low in an accepted cycle before it, same-ONU shadow
        refresh at the freeze.
      - ``test=sequence``, ``test=reset_rx``
+     - Fixed
    * - R4
      - An rx reset alone returned RATE to 25G in mid-traffic at 12.5G.
      - Serious
      - RATE takes only the power-up reset, and the mux enables have no reset.
      - ``test=reset_rx +rate=12g5``
+     - Fixed
    * - R5
      - ``hresetn`` during a configuration write or row commit handed the rx
        side cleared data.
@@ -54,6 +62,7 @@ runs by their record in runs/.
      - The request and held data of each hclk-to-rx handshake take only the
        power-up reset.
      - ``test=reset_h``, ``test=reset_h +rate=12g5``
+     - Fixed
    * - R6
      - The slice area was underestimated, so the outline did not close.
      - Serious
@@ -62,6 +71,7 @@ runs by their record in runs/.
        (62.0% at floorplan, 66.7% routed, no router violation), ``slice_eco``
        (the same after the ECO), and ``scripts/check_floorplan.py`` on the
        routed slice and the routed top
+     - Fixed
    * - R7
      - The SRAM pair left no room in the north-east corner for the port
        registers and the LMS engine.
@@ -72,11 +82,13 @@ runs by their record in runs/.
        no overflow, also in the east column, and in its second pass a
        detailed route with no violation), and ``scripts/check_floorplan.py``
        on the routed top
+     - Fixed
    * - R8
      - Latency at the ports is 10 cycles, not 9.
      - Minor
      - Counted at the ports.
      - ``test=workload`` prints ``FIGURE latency_cycles``
+     - Fixed
    * - R9
      - A freeze at the word count dropped the last 12 preamble gradients, and
        the datapath gate stranded the last words of a burst.
@@ -84,34 +96,40 @@ runs by their record in runs/.
      - Freeze after the last preamble update, gates close after the pipeline
        drains, the specification states which payload words see the updates.
      - ``test=pipeline`` (16-word preamble, 40-cycle gap)
+     - Fixed
    * - R10
      - Rounding turned y = -0.25 LSB into a positive hard decision.
      - Minor
      - The slicer takes the floor.
      - ``test=pipeline`` (y at -1, -0.25, 0 and +0.25 LSB)
+     - Fixed
    * - R11
      - An AHB read of a row could mix two versions of a coefficient.
      - Minor
      - A read of word 0 takes a snapshot of the row.
      - ``test=store`` (write-back between reads of word 0 and word 1)
+     - Fixed
    * - R12
      - Port widths were fixed for five taps.
      - Minor
      - Every width is derived in ``eq_pkg``, the extra tap of an even count
        is post-cursor.
      - ``scripts/run_bench.sh 3 4 5 6 7``
+     - Fixed
    * - R13
      - ``ldpc_soft`` was not zero while ``ldpc_valid`` was low.
      - Minor
      - T3 stays outside the clock gates and loads zero when invalid.
-     - Every bench run checks it in every cycle; the four-state reset
-       simulation is not built yet
+     - Every bench run checks it in every cycle. The four-state reset
+       simulation checks ``ldpc_valid`` but not ``ldpc_soft``
+     - Fixed
    * - R14
      - An AHB row commit could be lost to a write-back with an OKAY
        response.
      - Minor
      - The outcome is specified.
      - ``test=store`` (commits from announcement to write-back)
+     - Fixed
    * - R15
      - The 450 ps phase limit leaves 32 ps for duty-cycle distortion.
      - Minor
@@ -122,6 +140,7 @@ runs by their record in runs/.
        ``slice_eco`` and ``top_route``, second pass): no phase under 457 ps
        at SS or 474 ps at FF at any of the five mux outputs, each switch
        done within 4.1 rx_slow cycles
+     - Fixed
    * - S1
      - A burst that ends during its own training leaves gradients in flight
        that would land in the next ONU's set, and a burst lost in mid-preamble
@@ -131,3 +150,97 @@ runs by their record in runs/.
        the write-back precedes the next burst's load.
      - ``test=sequence`` (burst ending in mid-preamble, next ONU announced
        early)
+     - Fixed
+   * - S2
+     - Nothing aligns the expected PRBS with a preamble that starts inside
+       its first word, so such a burst trains against symbols that were
+       not sent and writes the result back.
+     - Minor
+     - The specification states that a preamble starts at symbol 0 of its
+       first word (section Training loop). The design does not search for
+       the preamble, so a late one is outside the protocol.
+     - ``test=training``: ONU 42, trained on an aligned 400-word preamble,
+       gets a 150-word preamble five symbols late. Its error signs then
+       carry no information (mean \|soft error\| 9.99 to 10.19 against the
+       PRBS that the design trains on), the main cursor drifts from 20 to
+       18, and the write-back replaces the good row with it. Bursts with
+       every mu at 15 before and after measure the row at a mean
+       \|soft error\| of 0.53 and 1.02, with no wrong hard decision in
+       either
+     - Fixed in the specification
+   * - S3
+     - The clock insertion delay could use up the 25G output budget of the
+       LDPC interface, 964.5 - 435 - 30 = 499.5 ps.
+     - Serious
+     - None needed in the design. The port budgets count from the mean
+       clock arrival at the registers (interface description, port
+       timing), so the chip must clock the decoder's input registers with
+       that arrival.
+     - Routed top of commit d9ad738 at SS in ``func_25g`` (see below):
+       +312.3 ps at ``ldpc_soft[40]``, +342.0 ps at ``ldpc_valid``. The
+       output register's clock arrives at 468.3 ps against a mean of
+       448.0 ps, and its path to the pin takes 199.6 ps. Counted from the
+       clock at the block pin, the same path would miss by 168.4 ps
+     - Already handled
+   * - S4
+     - A reset could open both legs of a clock mux at once.
+     - Serious
+     - The mux enables have no reset and follow ``rate_sel`` through their
+       own synchronizers, so no reset acts on them. The power-up reset
+       returns RATE to 25G, which the muxes take as an ordinary switch.
+     - The probes assert in all twelve runs that no mux of the five has
+       both enables set: 26 rx resets and 23 ``hresetn`` pulses at each
+       rate (``test=reset_h``), 4 rx resets at each rate
+       (``test=reset_rx``), a power-up reset at 12.5G and four switches
+       (``test=rate_switch``). No overlap was seen. The unknown state of the
+       enables before their clocks run is outside this two-state simulation
+     - Already handled
+   * - S5
+     - A shadow read in flight at the freeze could overwrite the set that
+       the same-ONU refresh has just written.
+     - Serious
+     - The refresh cancels the shadow read wherever it is (queued, granted,
+       in flight or returning), and wins over returning data in its own
+       cycle.
+     - ``test=sequence``: same-ONU announcements from 6 cycles before a
+       normal freeze to 1 after it, and from 5 before an early freeze to 1
+       after it, each followed by a burst with a preamble of 0 that
+       equalizes with the set in use. The probes counted the shadow read
+       queued, granted, in flight and returning twice each at a refresh,
+       and no refreshed set overwritten
+     - Already handled
+   * - S6
+     - After ``hresetn`` alone, a new AHB access could take the response of
+       the rx handshake that the reset cut.
+     - Serious
+     - The request and its busy state take only the power-up reset. A new
+       rx access starts only when the old handshake has ended, and ends
+       only on an acknowledge of its own request.
+     - ``test=reset_h`` at both rates: ``hresetn`` low for two cycles from
+       0 to 3 cycles into a TRAIN_CFG read, a row read and a PRBS_SEED
+       write, then a SOFT_CFG read, a read of another row and a TRAIN_CFG
+       read from cycle *r* + 2. Every read returned its own data with OKAY.
+       The probes counted 20 handshakes cut in each run, and a new access
+       that began to wait while one was still up 15 times at 12.5G and 7
+       times at 25G
+     - Already handled
+
+Output timing of case S3
+------------------------
+
+The figures of S3 come from one OpenROAD session (``-threads 1``) on the
+routed top of commit d9ad738, as kept from that build. It reads the
+platform's SS Liberty of the three threshold voltages,
+``fakeram_256x128.lib`` and the slice's SS view, then the top's
+``final.odb`` and ``final.spef``. With ``::clock_tree_built`` set it reads
+``constraints/manama_eq/func_25g.sdc``, propagates all clocks and reports:
+
+.. code-block:: tcl
+
+   report_checks -path_delay max -to [get_ports {ldpc_soft[*] ldpc_valid}] \
+     -group_path_count 200 -endpoint_path_count 1 -format end
+
+The parasitics that the sign-off run extracted at SS give the same slacks.
+The figure counted from the clock pin comes from a copy of the SDC in which
+both ``set_output_delay`` lines of the LDPC ports name ``-clock rx_fast``
+in place of the register at the mean arrival.

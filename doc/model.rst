@@ -154,13 +154,14 @@ workload    2653    28          Five announced bursts of ONUs 7, 200, 300, 511
                                 and payloads of 250 to 300 words. Bursts are
                                 one idle word apart, and each announcement
                                 comes 20 cycles after the previous first word.
-training    4838    68          A 400-word preamble on
+training    6295    89          A 400-word preamble on
                                 x = round(16 d(n) + 3 d(n-1) + noise), starting
                                 from a set with only the main cursor at 1,
                                 followed by 160 payload words. EVENTS is read
                                 during training and the row after the
                                 write-back. Five bursts with small steps
-                                follow, each from its own row (see below).
+                                follow, each from its own row, and last a
+                                preamble five symbols late (see below).
 store       3054    83          Row 300 is committed with 0x555... and then
                                 0xAAA... and read back. ONU 5 gets commits
                                 before its announcement, between its shadow
@@ -172,13 +173,15 @@ store       3054    83          Row 300 is committed with 0x555... and then
                                 (every coefficient -1) and a set of zeros are
                                 loaded with a preamble of 0 and equalize 24
                                 and 16 words.
-sequence    2507    47          ONU 100 runs twice back to back, announced
+sequence    4746    66          ONU 100 runs twice back to back, announced
                                 during its own training. Two unannounced
                                 bursts follow. ONU 101 is replaced by ONU 356
                                 before the first word, and EVENTS is read and
                                 cleared. ONU 17 ends after 70 words of a
                                 100-word preamble, and ONU 400, announced
-                                early, starts one word later.
+                                early, starts one word later. Last, ONUs 140
+                                and 141 train 15 times with a same-ONU
+                                announcement near the freeze (see below).
 pipeline    2388    54          With the main cursor at 1 and shift 2, y
                                 equals the sample, so y = -4, -1, 0 and +1
                                 give soft values -1, -1, 0 and 0. A sample
@@ -265,6 +268,34 @@ Over the four bursts every accumulator is driven past 2^23 - 1 and below
 -2^23, and every coefficient later leaves each limit by at least one step.
 Each row is read back.
 
+Late preamble
+~~~~~~~~~~~~~
+
+The specification puts the first symbol of a preamble at symbol 0 of its
+first word, and so does the model. The training case ends with ONU 42, whose
+row the first burst trained, on its channel again. A burst with every mu at
+15 and a 40-word preamble comes first, then a 150-word preamble whose PRBS
+starts five symbols into the first word after five random symbols, with
+the mu of the first burst, then another 40-word burst with every mu at 15.
+With mu at 15 an update moves an accumulator by a few units, far below one
+coefficient step, so the first and last bursts equalize with the row as it
+stands and write it back unchanged. The late preamble moves the main cursor
+from 20 to 18 at 3 taps, and each row is read back.
+
+Announcements around the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequence case ends with 15 trainings of a 40-word preamble, with mu of
+0 for the linear and grouped classes so that every training moves the set,
+and with the channel alternating between two. Each is followed by a
+same-ONU announcement with a preamble of 0 and a 16-word burst that
+equalizes with the set in use. ONU 140 runs past its preamble, and its
+announcement comes 6 cycles before to 1 cycle after the freeze. ONU 141
+ends after 24 words, and its announcement comes 5 cycles before to 1 cycle
+after the burst end, which is its freeze. In the design the shadow read of
+the announcement is then queued, granted, in flight or returning when the
+refresh is made. Both rows are read back at the end.
+
 Checks
 ------
 
@@ -281,6 +312,8 @@ The generator writes no folder unless the following hold for the case.
 * In the pipeline case every accumulator is clamped at both limits and
   every coefficient leaves both (checked by a probe of the update).
 * The gap after the 16-word preamble burst is exactly 40 cycles.
+* Each burst after a same-ONU announcement near a freeze equalizes with the
+  frozen set, which differs from the set that its ONU trained from.
 * Each model with one rule broken that the case lists gives different
   vectors.
 
@@ -299,7 +332,8 @@ store       write ORed into the row, reads of words 1 to 3 from the live row,
             every coefficient and every third bit
 sequence    no same-ONU refresh, gradients kept after an early freeze, first
             announcement kept, unannounced burst trained with the last
-            announcement, unannounced bursts not counted
+            announcement, unannounced bursts not counted, a shadow read that
+            a refresh leaves queued and that lands before the write-back
 pipeline    rounding slicer, latency of 9, freeze at the word count, and for
             every coefficient: no clamp at the top, no clamp at the bottom, a
             clamp to the top on any decrease near it, a clamp to the bottom on

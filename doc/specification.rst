@@ -184,8 +184,9 @@ The training symbols come from a PRBS15 (x^15 + x^14 + 1) that restarts from
 ``PRBS_SEED`` at each first word. Its state steps once for each symbol, in
 symbol order, and the training bit of a symbol is the bit that the step
 shifts in: for state ``r[14:0]``, the new bit is ``r[14] ^ r[13]`` and the
-next state is ``{r[13:0], new bit}``. Preamble word *i* uses the 24 bits of
-steps ``24 i + 1`` to ``24 i + 24``.
+next state is ``{r[13:0], new bit}``. A preamble starts at symbol 0 of its
+first word. Preamble word *i* uses the 24 bits of steps ``24 i + 1`` to
+``24 i + 24``.
 
 Bursts
 ------

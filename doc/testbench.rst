@@ -128,6 +128,38 @@ difference between each soft value and the soft target of its training bit,
 ``sat5(floor(±A / 2^shift))``, over blocks of 50 preamble words. The mean of
 the last block must be less than half that of the first.
 
+The same run measures the training loop at the ports. The bench takes the
+row that the AHB operations committed for the first trained burst and
+predicts each preamble word from that row alone with the bench kernel. The
+first word whose soft values differ, word *D*, is the first that sees the
+update of preamble word 0. Two positions in the pipeline come from the
+specification: a word is equalized with the accumulators of the third
+cycle after its own (section Coefficient sets), and its error sign is
+registered with its soft value one stage before the output register
+(section Datapath pipeline). With the measured latency *L*, the error sign
+of preamble word 0 is held in cycle *L* - 1 after the word and its update
+in cycle *D* + 3. The bench prints ``FIGURE training_loop_cycles`` with
+*D* + 3 - (*L* - 1), the cycles from the one in which the slicer register
+holds the error sign to the one in which the accumulator holds the new
+value. The check fails, and no figure is printed, when no word differs
+from the prediction, or when the first trained burst has no committed row
+or is not the first burst of the stream.
+
+Every trained burst of the training run is also held against its PRBS at
+each offset of 0 to 23 symbols. The offset whose mean \|soft error\| over
+the first 50 preamble words is lowest is taken as the alignment of the
+symbols sent. For each burst the bench prints that offset, the mean
+\|soft error\| of the first and last 50 words against the PRBS that the
+design trains on and against the symbols sent, and the hard decisions that
+differ from the symbols sent. The check requires a burst whose preamble
+comes five symbols late.
+
+In the sequence run the survey collects the same-ONU announcements that
+come near the freeze of a trained burst, counted from the freeze cycle of
+the specification (*f* + *P* + 11, or the burst end *e* for an early
+freeze). It requires announcements at every offset from -6 to +1 of a
+normal freeze and from -5 to +1 of an early freeze.
+
 Generated runs
 --------------
 
@@ -158,6 +190,16 @@ reset_h (25G and 12.5G)
   effect. This is checked with a ``RATE`` write of the other rate and with a
   write of staged word 0, after which word 3 commits the row.
 
+  ``hresetn`` is then held low for two cycles from 0, 1, 2 and 3 cycles
+  after the first data-phase cycle of a ``TRAIN_CFG`` read, of a word 0 read
+  of row 50 and of a ``PRBS_SEED`` write, so that the reset cuts an rx
+  handshake whose request is up. A new access follows from cycle *r* + 2: a
+  ``SOFT_CFG`` read, a read of row 51 through word 0 and its snapshot, and
+  a ``TRAIN_CFG`` read. Each must end with OKAY and its own data, never the
+  result of the handshake that the reset cut, and ``PRBS_SEED`` must then
+  hold the value of the cut write. The wait states of the new accesses are
+  printed.
+
   With traffic stopped, ``rx_rst_n`` is held low until ``STATUS[8]`` is set.
   A ``TRAIN_CFG`` read, a ``SOFT_CFG`` write and a row read, back to back,
   must end with ERROR, an ``ID`` read after them with OKAY, and
@@ -171,6 +213,17 @@ reset_h (25G and 12.5G)
   again after 24 more rx cycles in reset, and an rx access in between must
   end with ERROR. After ``rx_rst_n`` rises, ``STATUS[9:8]`` must clear and
   ``TRAIN_CFG`` must keep its old value.
+
+  A row commit is then caught the same way, eight times, after new data
+  were written to staged words 0 to 2. ``rx_rst_n`` rises eight rx cycles
+  later, and a write of staged word 0 follows 0 to 7 hclk cycles after it.
+  The request of the caught commit stays up until the rx domain answers it,
+  two to four hclk cycles after ``rx_rst_n`` rises, and for one or two hclk
+  cycles the rx domain is out of reset while it is still up. A staged write
+  placed there must wait. At least one of the eight must take wait states,
+  the caught commit must leave its row unchanged, and a commit after
+  ``STATUS[9:8]`` has cleared must write the new word 0 with the staged
+  words 1 and 2.
 
   Last, a one-cycle ``rx_rst_n`` pulse is placed 1 to 16 rx cycles after the
   address phase of a word 0 read, with the snapshot of another row taken
@@ -197,6 +250,11 @@ rate_switch
   rate it already holds, with ``IRQ[8]`` set. ``IRQ[0]`` must then be set
   within eight reads of ``IRQ``, ``ahb_irq`` must follow it, and
   ``STATUS[4:0]`` must not change.
+
+  Last, the run switches to 12.5G once more and applies a power-up reset,
+  ``hresetn`` and ``rx_rst_n`` low together for 16 hclk cycles. ``RATE``
+  must then read 0 and ``STATUS[4:0]`` 00000, and a burst sequence from a
+  newly loaded set must run at 25G.
 
 Test mode run
 -------------
@@ -243,32 +301,37 @@ run                          what it checks                                    r
 test=workload                sustained 25G workload of five announced          R8, R13
                              bursts, throughput and latency
 test=workload +rate=12g5     the same at 12.5G                                 R8, R13
-test=training                400-word preamble on a two-tap channel, the       R1
+test=training                400-word preamble on a two-tap channel, the       R1, S2
                              error trend and the trained row, small steps
-                             for every class
+                             for every class, the training loop, a
+                             preamble five symbols late
 test=store                   row writes, snapshot reads, commits around a      R2, R11, R14
                              training, sets of all ones and all zeros
-test=sequence                same-ONU refresh, lost and replaced               R3, S1
-                             announcements, burst end in mid-preamble
+test=sequence                same-ONU refresh, also around the freeze, lost    R3, S1, S5
+                             and replaced announcements, burst end in
+                             mid-preamble
 test=pipeline                slicer floor and saturation, a 16-word            R9, R10
                              preamble burst and an exact 40-cycle gap,
                              accumulator limits
 test=reset_rx                rx resets in payload, preamble and before         R3
                              traffic, an access after each
 test=reset_rx +rate=12g5     the same at 12.5G, with RATE kept                 R3, R4
-test=reset_h                 hresetn at offsets 0 to 3 after a                 R5
+test=reset_h                 hresetn at offsets 0 to 3 after a                 R5, S6
                              configuration write and a row commit, writes
-                             into hresetn, rx accesses around rx resets
-test=reset_h +rate=12g5      the same at 12.5G, with RATE kept                 R4, R5
-test=rate_switch             25G to 12.5G and back, completion time,           R15
+                             into hresetn, an access after hresetn cut a
+                             handshake, rx accesses around rx resets,
+                             staged writes behind a caught commit
+test=reset_h +rate=12g5      the same at 12.5G, with RATE kept                 R4, R5, S6
+test=rate_switch             25G to 12.5G and back, completion time,           R15, S4
                              IRQ[0] and ``ahb_irq``, a RATE write that
-                             keeps the rate
+                             keeps the rate, a power-up reset at 12.5G
 test=test_mode               workload vectors and generated traffic on         R8, R13
                              ``scan_clk`` alone, rx resets without the
                              synchronizer delay
 ===========================  ================================================  ============
 
 Every run covers R13. The sweep of ``LINEAR_TAPS`` from 3 to 7 covers R12.
+The probes cover S4 in every run.
 
 Figures
 -------
@@ -279,7 +342,11 @@ output words divided by the number of valid input words, and
 ``FIGURE latency_cycles``, the number of cycles from the first word of each
 burst on ``adc_sample`` to the first valid cycle of ``ldpc_soft`` (the
 largest over the bursts). At ``LINEAR_TAPS`` = 3 they read 24.000, 24.000
-and 10.
+and 10. The training run prints ``FIGURE training_loop_cycles`` (see Vector
+runs), which reads 4 at 3 taps, from *D* = 10 and *L* = 10. The sign-off
+tool takes these lines as the figures ``bench_latency_cycles``,
+``bench_training_loop_cycles`` and so on, which the specification's goals
+bound.
 
 Running
 -------
@@ -292,7 +359,7 @@ to ``build/bench/taps<L>/src``, edits ``LINEAR_TAPS`` in the copy of
 ``eq_pkg``, and for values other than 3 generates the vectors with
 ``model/gen_cases.py`` into ``build/bench/taps<L>/cases``. One value takes
 about three minutes, nearly all of it in the C++ build. The twelve runs take
-a little over one second together, a third of it in the test_mode run.
+about two seconds together, a fifth of it in the test_mode run.
 
 The bench was shown to fail on bad input. One soft bit flipped in a valid
 line of the workload ``expect.hex`` gave ``BENCH FAIL`` at that stream
@@ -333,10 +400,153 @@ rx error answer taken as OKAY                           reset_h, both rates
 ======================================================  =======================
 
 The pipeline survey also failed on the earlier vectors, whose gap after the
-16-word preamble burst was longer than 40 cycles. A fault that stops staged
-writes from waiting for a commit in flight was not caught. With the clocks of
-the bench the rx domain takes the held data before any later staged write can
-reach the staging registers, so the fault has no effect at the ports.
+16-word preamble burst was longer than 40 cycles, and so did the late
+preamble check and the survey of announcements around the freeze on the
+training and sequence vectors before these cases were added. The training
+loop check failed without a figure when the pipeline vectors were given to
+the training run, whose first trained burst is not the first burst.
+
+The checks added with the cases S2 to S6 were shown to fail against copies
+of the design with one fault each, built with the probes.
+
+======================================================  =================================
+fault                                                   result
+======================================================  =================================
+staged writes never wait for a request (``held_busy``   reset_h at both rates: no staged
+held at 0)                                              write waited
+a wait ends on any acknowledge, not only on that of     reset_h: the SOFT_CFG read after
+its own request                                         a cut TRAIN_CFG read returned
+                                                        the TRAIN_CFG value
+the fast leg's enable rises without waiting for the     rate_switch: the probes saw both
+slow leg's                                              legs of all five muxes enabled
+                                                        on the switch back to 25G
+a cancelled shadow read still returns its data          sequence: soft values wrong from
+                                                        stream cycle 3376, and the probes
+                                                        saw a refreshed set overwritten
+one more stage between the gradient sum and the         training: vectors wrong from
+update                                                  stream cycle 469. With the
+                                                        failure limit of a bench copy
+                                                        raised, the bench and the probes
+                                                        gave ``training_loop_cycles`` 5
+======================================================  =================================
+
+The copy with the cancelled shadow read passed the earlier sequence
+vectors, which had no announcement near a freeze.
+
+Probes
+------
+
+``tb/manama_eq_probes.sv`` holds assertions and counters that look inside
+the design. It is bound to ``manama_eq`` and is no part of the sign-off
+bench, which reaches the design through its ports alone, and it does not
+exist in the netlists. It is built with the bench and the sources of
+``design.json`` as ``scripts/run_bench.sh`` builds them, with the file added
+after ``tb/manama_eq_tb.sv``, and run with the same plusargs. Each run then
+prints its ``PROBE`` lines at the end, and an assertion that fails stops the
+run with an error.
+
+==================  ===========================================================
+probe               what it does
+==================  ===========================================================
+mux legs            asserts, from the eighth rx_slow edge on, that no mux of
+                    the five has ``en_fast`` and ``en_slow`` set together, and
+                    counts rx resets, ``hresetn`` pulses and power-up resets by
+                    the leg in use, and the changes of the top's leg
+refreshes           records where the shadow read of the announcement stands
+                    at each same-ONU refresh (queued, granted, in flight,
+                    returning or done) and asserts that the refreshed set
+                    stays in the shadow register until it is loaded
+cut handshakes      counts the rx handshakes that ``hresetn`` cut while their
+                    request or acknowledge was up, and the new rx accesses
+                    that began to wait while one of them was still up
+training loop       cycles from the first cycle in which ``train_s6`` of slice
+                    0 is set to the first cycle after the first update of the
+                    accumulators
+==================  ===========================================================
+
+All twelve runs passed with the probes at 3 taps, with no overlap of the mux
+legs and no refreshed set overwritten, and every run that trains reads a
+training loop of 4 cycles, as the bench does at the ports.
+
+=========================  ====================================================
+run                        probe counts
+=========================  ====================================================
+test=reset_h               26 rx resets and 23 ``hresetn`` pulses at 25G, 20
+                           handshakes cut, 7 accesses started behind one
+test=reset_h +rate=12g5    the same resets at 12.5G, 20 handshakes cut, 15
+                           accesses started behind one
+test=reset_rx, both rates  4 rx resets at each rate
+test=rate_switch           4 leg changes and a power-up reset at 12.5G
+test=sequence              13 refreshes, with the shadow read queued, granted,
+                           in flight and returning twice each, done 5 times
+=========================  ====================================================
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/<level>.toml --only mutants`` draws 30 mutants over
+all modules and 20 in control logic, and the slice's run mutates the slice
+of the bench, ``u_slice_0``.
+
+=========  ==========================  ==========================
+level      bench without S2 to S6      this bench
+=========  ==========================  ==========================
+manama_eq  30 of 30, 19 of 20          30 of 30, 20 of 20
+eq_slice   28 of 30, 18 of 20          28 of 30, 18 of 20
+=========  ==========================  ==========================
+
+The survivor of the top, ``'~rx_reset_sync'`` stuck at 0 in ``held_busy``
+of ``eq_ahb``, stops staged writes from waiting. The staged writes behind a
+caught commit in the reset_h runs now catch it. The slice's four survivors
+change nothing that the ports of ``manama_eq`` can show.
+
+=====================================  ========================================
+slice mutant                           why no test at the ports sees it
+=====================================  ========================================
+``train_s6`` stuck at 1, or            The gradient gate stays open and the
+``'train_s4 | train_s5'`` stuck at     gradient registers load in every cycle.
+1, in the gradient gate's enable       A training word still passes them in
+                                       the cycles in which the gate opens for
+                                       it, so its sums are unchanged. Only
+                                       ``grad_sum`` between training words
+                                       changes, which the interface leaves
+                                       undefined while ``grad_valid`` is low
+                                       and which the top loads only when all
+                                       four slices set ``grad_valid``.
+``enable`` of the datapath gate        The datapath registers load in every
+stuck at 1                             cycle. Every valid word passes them
+                                       while the gate is open for it, and
+                                       ``ldpc_soft`` loads zero for every word
+                                       that is not valid, so only power
+                                       changes.
+``train_s5`` set by the rx reset       The slice sets ``grad_valid`` for one
+                                       cycle after each rx reset with no
+                                       training word behind it. The top loads
+                                       its gradient register only when all
+                                       four slices set ``grad_valid``, and its
+                                       sum stage only for a training word that
+                                       its own tags mark, which the reset has
+                                       cleared.
+``en_fast_in_slow`` stuck at 0 in      This survivor of an earlier draw lets
+the slow leg's enable                  the slow leg open without waiting for
+                                       the fast leg. On a switch to 12.5G the
+                                       fast leg's enable falls within 2.5
+                                       rx_fast periods of ``rate_sel``, while
+                                       the slow leg's synchronizer takes at
+                                       least 1.5 rx_slow periods, so the wait
+                                       never decides, and the slow leg only
+                                       opens up to two rx_slow cycles sooner.
+                                       A copy of the RTL with this fault
+                                       passed all twelve runs with the
+                                       probes, with no overlap of the legs
+                                       and the same switch times.
+=====================================  ========================================
+
+With ``--only coverage`` the runs of this bench reach 99.8% of the top's
+lines (518 of 519) and 99.5% of its branches (220 of 221), against 98.8%
+and 97.7% before, and 100% of both at the slice. The one line left is the
+empty default of the staging case in ``eq_ahb``, which no write reaches,
+because a write of word 3 is an rx access.
 
 Gate-level simulations
 ----------------------
@@ -539,6 +749,18 @@ Limits
   the specification settles the case of a reset too short for hclk to see.
 * A write whose address phase is in the cycle in which ``hresetn`` falls is
   not checked, because the specification leaves its outcome open.
-* The TRAIN_CFG writes of the reset_h runs are made while traffic runs,
-  which the protocol leaves undefined for the rx outputs. The traffic has no
-  training, so the writes cannot change the outputs.
+* The TRAIN_CFG and PRBS_SEED writes of the reset_h runs are made while
+  traffic runs, which the protocol leaves undefined for the rx outputs. The
+  traffic has no training, so the writes cannot change the outputs.
+* A staged write while the rx domain is in reset does not wait for a commit
+  that the reset caught, although ``STATUS[9]`` shows that request in
+  flight. The interface description asks staged writes to wait while a
+  commit is in flight, and the caught commit is never performed, so the
+  data are right either way. The bench checks the wait only after the
+  reset has ended, and leaves the case inside the reset open until the
+  description settles it.
+* A preamble that does not start at symbol 0 of its first word is outside
+  the protocol. The training run reports what the design does with one, and
+  checks only that the case holds it.
+* The probes run on RTL alone. The gate-level runs of the sign-off tool and
+  of the project's scripts do not build them.

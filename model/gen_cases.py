@@ -11,7 +11,7 @@ import manama_eq_model as eq  # noqa: E402
 CASES = ("workload", "training", "store", "sequence", "pipeline", "reset_rx")
 MASK = 0xFFFFFFFF
 SHORTEST = 600
-LONGEST = 6000
+LONGEST = 7000
 
 # every case must give the same vectors over this range of open timing
 TIMINGS = (
@@ -85,6 +85,16 @@ class NoSnapshot(eq.Model):
     def snapshot_word(self, snapshot, onu, word):
         row = self.rows[onu]
         return None if row is None else (row >> (32 * word)) & MASK
+
+
+# a refresh leaves the shadow read queued, and the read lands ahead of the write-back
+class UncancelledShadowRead(eq.Model):
+    def __init__(self, taps=5, timing=eq.FAST):
+        super().__init__(taps, eq.Timing(shadow_delay=4, writeback_delay=4))
+
+    def refresh_shadow(self, announcement, frozen):
+        announcement.shadow = list(frozen)
+        announcement.ready = True
 
 
 class LateShadowRead(eq.Model):
@@ -372,8 +382,10 @@ class Case:
         cycle.start, cycle.onu, cycle.preamble = 1, onu, preamble
         return at
 
-    def burst(self, channel, words, preamble=0, payload=None, resets=()):
-        bits = eq.prbs15(self.seed, eq.SYMBOLS * min(preamble, words))
+    # the PRBS of a late preamble starts that many symbols into the first word, after random ones
+    def burst(self, channel, words, preamble=0, payload=None, resets=(), late=0):
+        bits = [self.random.getrandbits(1) for _ in range(late)]
+        bits += eq.prbs15(self.seed, eq.SYMBOLS * min(preamble, words) - late)
         bits += [self.random.getrandbits(1) for _ in range(eq.SYMBOLS * words - len(bits))]
         values = payload if payload is not None else channel.samples(bits, self.random)
         first = self.now
@@ -516,6 +528,21 @@ def training(size):
         case.settle(60)
         case.read_row(onu, avoid=start)
         case.notes["moving"].append((first, preamble))
+
+    # the first ONU again, with its preamble five symbols late. bursts with every mu at 15 before
+    # and after it equalize with the row as it stands and write it back unchanged
+    onu = 42
+    channel = Channel(16, post=3, noise=0.45)
+    seed = 0x2B1D
+    for mu, preamble, late in (((15, 15, 15), 40, 0), ((0, 15, 15), 150, 5), ((15, 15, 15), 40, 0)):
+        case.configure(target=320, mu=mu, shift=5, seed=seed)
+        case.settle(100)
+        case.announce(onu, preamble)
+        case.idle(30)
+        case.burst(channel, preamble + 10, preamble=preamble, late=late)
+        case.idle(20)
+        case.settle(60)
+        case.read_row(onu)
     case.finish()
     case.mutants = [SignFlip, load_fault(0, 0, None, fraction=32)]
     case.mutants += [gradient_fault(*fault) for fault in (
@@ -663,8 +690,36 @@ def sequence(size):
     case.idle(20)
     case.read_row(short, avoid=size.pack_row(rows[short]))
     case.read_row(next_onu)
+    case.settle(60)
+
+    # an announcement for the ONU in training from six cycles before its freeze to one after, so
+    # that the freeze finds its shadow read queued, granted, in flight or returning. the next burst
+    # has a preamble of 0 and equalizes with the set that the refresh left. the grouped terms train
+    # in large steps and the channel alternates, so that every training moves the set
+    normal, early = 140, 141
+    alternate = (Channel(16, post=6), Channel(24, post=-4, noise=0.5))
+    case.configure(target=320, mu=(0, 0, 15), shift=5, seed=0x0ACE)
+    case.commit_row(normal, size.pack_row(case.row(10, post=(-1,))))
+    case.commit_row(early, size.pack_row(case.row(28, post=(-12,))))
+    case.settle(100)
+    case.notes["refresh"] = []
+    for onu, length, offsets in ((normal, 54, range(-6, 2)), (early, 24, range(-5, 2))):
+        for index, offset in enumerate(offsets):
+            channel = alternate[index % 2]
+            case.announce(onu, 40)
+            case.idle(30)
+            first = case.burst(channel, length, preamble=40)
+            freeze = first + 40 + eq.FREEZE_DELAY if length > 40 + eq.FREEZE_DELAY else first + length
+            announced = case.announce(onu, 0, at=freeze + offset)
+            case.idle_until(announced + eq.ANNOUNCE_LEAD + 1)
+            second = case.burst(channel, 16)
+            case.idle(1)
+            case.notes["refresh"].append((first, second))
+    case.idle(20)
+    case.read_row(normal)
+    case.read_row(early)
     case.finish()
-    case.mutants = [NoRefresh, KeepInflight, FirstWins, StaleAnnouncement, NoCount]
+    case.mutants = [NoRefresh, KeepInflight, FirstWins, StaleAnnouncement, NoCount, UncancelledShadowRead]
     return case
 
 
@@ -919,6 +974,12 @@ def build(name, taps):
         missing = missing_limits(taps, case.cycles, case.ops)
         if missing:
             problems.append(f"accumulator limits not reached or not left: {missing}")
+    for first, second in case.notes.get("refresh", ()):
+        started = next(shadow for t, _, shadow in result.loads if t == first + 2)
+        loaded = next(shadow for t, _, shadow in result.loads if t == second + 2)
+        frozen = next(frozen for t, _, frozen, _ in result.freezes if first < t < second)
+        if loaded != frozen or loaded == started:
+            problems.append(f"the burst at {second} does not show the set frozen after the one at {first}")
     if "gap" in case.notes and gap_after(case.cycles, case.notes["gap"] - 1) != 40:
         problems.append(f"the gap after cycle {case.notes['gap']} is {gap_after(case.cycles, case.notes['gap'] - 1)}"
                         " cycles, not 40")
@@ -972,9 +1033,9 @@ case       cycles  operations  content
 
 CONTENT = {
     "workload": "five announced bursts of four ONUs, one idle word apart",
-    "training": "two-tap channel over 400 words, small steps for every class",
+    "training": "two-tap channel over 400 words, small steps, a preamble 5 late",
     "store": "commits and snapshots around a training, all-ones and zeros sets",
-    "sequence": "same-ONU refresh, lost and replaced announcements, early end",
+    "sequence": "same-ONU refresh around the freeze, lost and replaced, early end",
     "pipeline": "slicer floor, 40-cycle gap after a training, accumulator limits",
     "reset_rx": "rx resets in payload, preamble and before traffic",
 }

@@ -221,6 +221,7 @@ module manama_eq_tb;
   // vectors
   logic [171:0] stim [MAX_LINES];
   logic [127:0] expected_lines [MAX_LINES];
+  logic [120:0] port_lines [MAX_LINES];
   logic [163:0] ahb_ops [MAX_OPS];
   logic [31:0] length_line [1];
   int op_count = 0;
@@ -500,6 +501,7 @@ module manama_eq_tb;
         end
         valid_out_previous = (ldpc_valid === 1'b1);
       end
+      port_lines[stream_index] = {ldpc_valid === 1'b1, ldpc_soft};
       stream_index++;
       if (stream_index == stream_length) begin
         stream_running = 1'b0;
@@ -568,6 +570,7 @@ module manama_eq_tb;
   // AHB master, one transfer at a time
   longint hcycle = 0;
   realtime ahb_last_end = 0.0;
+  int ahb_waits = 0;
 
   task automatic hclk_drive_point();
     @(posedge ahb_clock);
@@ -617,6 +620,7 @@ module manama_eq_tb;
     read_data = ahb_hrdata;
     error = (ahb_hresp === 1'b1);
     ahb_last_end = $realtime + H_SAMPLE_NS;
+    ahb_waits = waits;
   endtask
 
   task automatic ahb_write(input logic [15:0] address, input logic [31:0] data, input bit expect_error = 1'b0);
@@ -849,6 +853,226 @@ module manama_eq_tb;
     end
   endtask
 
+  // announced bursts with a preamble: first word, ONU, length and end
+  int trained_first [$];
+  int trained_onu [$];
+  int trained_preamble [$];
+  int trained_end [$];
+
+  task automatic survey_trained_bursts();
+    int pending_onu, pending_length;
+    pending_onu = 0;
+    pending_length = -1;
+    for (int i = 1; i < stream_length; i++) begin
+      if (stim[i][166] && !stim[i - 1][166]) begin
+        if (pending_length > 0) begin
+          int last;
+          last = i;
+          while (last < stream_length && stim[last][166]) last++;
+          trained_first.push_back(i);
+          trained_onu.push_back(pending_onu);
+          trained_preamble.push_back(pending_length);
+          trained_end.push_back(last);
+        end
+        pending_length = -1;
+      end
+      if (stim[i][165]) begin
+        pending_onu = int'(stim[i][164:156]);
+        pending_length = int'(stim[i][155:144]);
+      end
+    end
+  endtask
+
+  // the last value of each training register written before a stream cycle
+  task automatic settings_before(input int cycle, output logic [14:0] seed, output int target, output int shift);
+    seed = 15'h7FFF;
+    target = 0;
+    shift = 0;
+    for (int i = 0; i < op_count; i++) begin
+      logic [159:0] op;
+      op = ahb_ops[i][159:0];
+      if (op[127:112] == 16'd1 && int'(op[159:128]) < cycle) begin
+        if (op[111:96] == ADDR_PRBS_SEED) seed = op[78:64];
+        if (op[111:96] == ADDR_TRAIN_CFG) target = int'(op[79:64]);
+        if (op[111:96] == ADDR_SOFT_CFG) shift = int'(op[68:64]);
+      end
+    end
+  endtask
+
+  // the row that the AHB operations before a stream cycle last committed
+  task automatic committed_row(input int onu, input int cycle, output logic [127:0] row, output bit found);
+    logic [95:0] staged;
+    staged = '0;
+    row = '0;
+    found = 1'b0;
+    for (int i = 0; i < op_count; i++) begin
+      logic [159:0] op;
+      op = ahb_ops[i][159:0];
+      if (op[127:112] == 16'd1 && int'(op[159:128]) < cycle && op[111:96] >= 16'h2000 && op[111:96] <= 16'h3FFF) begin
+        if (op[99:98] != 2'd3) staged[32 * op[99:98] +: 32] = op[95:64];
+        else if (int'(op[108:100]) == onu) begin
+          row = {op[95:64], staged};
+          found = 1'b1;
+        end
+      end
+    end
+  endtask
+
+  // The first trained burst is equalized with its loaded row until the first update shows. Word w
+  // is equalized with the accumulators of cycle w + 3, and its error sign sits in the slicer
+  // register in the cycle before its soft value is on ldpc_soft.
+  localparam int COEF_READ = 3;
+  localparam int AFTER_SLICER = 1;
+
+  task automatic measure_training_loop();
+    logic [127:0] row;
+    logic [14:0] seed;
+    int first, latency, target, shift, seen;
+    bit found, clean;
+    seen = -1;
+    found = 1'b0;
+    latency = latency_max;
+    first = trained_first.size() > 0 ? trained_first[0] : -1;
+    clean = first > 0;
+    for (int i = 1; i < first; i++)
+      if (stim[i][166]) clean = 1'b0;
+    if (clean) begin
+      settings_before(first, seed, target, shift);
+      committed_row(trained_onu[0], first, row, found);
+    end
+    if (found && latency_first > 0 && latency_min == latency_max) begin
+      for (int i = 0; i < trained_preamble[0] && seen < 0; i++) begin
+        logic [120:0] line;
+        line = port_lines[first + i + latency];
+        if (!line[120]) break;
+        if (line[119:0] !== equalize(stim[first + i - 1][143:0], stim[first + i][143:0], stim[first + i + 1][143:0],
+                                     row, shift))
+          seen = i;
+      end
+    end
+    if (seen > 0)
+      report("training loop",
+             $sformatf("burst at stream cycle %0d: preamble words 0 to %0d equalized with the loaded row, the first update seen in word %0d, latency %0d cycles",
+                       first, seen - 1, seen, latency),
+             1'b1);
+    else
+      report("training loop", $sformatf("burst at stream cycle %0d: no update seen against a loaded row", first), 1'b0);
+    if (seen > 0) $display("FIGURE training_loop_cycles %0d", seen + COEF_READ - (latency - AFTER_SLICER));
+  endtask
+
+  // Each trained burst is held against its PRBS at every symbol offset of one word. The offset
+  // that fits the first words best is the alignment of the symbols sent.
+  localparam int ALIGN_BLOCK = 50;
+  localparam int LATE_SYMBOLS = 5;
+
+  task automatic report_preamble_alignment();
+    int late_bursts;
+    late_bursts = 0;
+    foreach (trained_first[b]) begin
+      logic [14:0] seed, state;
+      int first, preamble, target, shift, block, best;
+      longint error_sum [2][SYMBOLS];
+      longint error_count [2][SYMBOLS];
+      longint hard [SYMBOLS];
+      bit bits [$];
+      real mean [2][SYMBOLS];
+      first = trained_first[b];
+      preamble = trained_preamble[b];
+      block = preamble < ALIGN_BLOCK ? preamble : ALIGN_BLOCK;
+      settings_before(first, seed, target, shift);
+      state = seed;
+      for (int step = 0; step < SYMBOLS * preamble; step++) begin
+        bit bit_in;
+        bit_in = state[14] ^ state[13];
+        state = {state[13:0], bit_in};
+        bits.push_back(bit_in);
+      end
+      for (int o = 0; o < SYMBOLS; o++) begin
+        error_sum[0][o] = 0;
+        error_sum[1][o] = 0;
+        error_count[0][o] = 0;
+        error_count[1][o] = 0;
+        hard[o] = 0;
+      end
+      for (int i = 0; i < preamble; i++) begin
+        logic [120:0] line;
+        line = port_lines[first + i + latency_max];
+        if (!line[120]) continue;
+        for (int j = 0; j < SYMBOLS; j++) begin
+          int value;
+          value = soft_symbol(line[119:0], j);
+          for (int o = 0; o < SYMBOLS; o++) begin
+            int n, level;
+            n = SYMBOLS * i + j - o;
+            if (n < 0) continue;
+            level = int'($signed(sat5((bits[n] ? longint'(target) : -longint'(target)) >>> shift)));
+            if (i < block) begin
+              error_sum[0][o] += magnitude(value - level);
+              error_count[0][o]++;
+            end
+            if (i >= preamble - block) begin
+              error_sum[1][o] += magnitude(value - level);
+              error_count[1][o]++;
+            end
+            if ((value < 0) != !bits[n]) hard[o]++;
+          end
+        end
+      end
+      best = 0;
+      for (int o = 0; o < SYMBOLS; o++) begin
+        for (int k = 0; k < 2; k++)
+          mean[k][o] = error_count[k][o] > 0 ? real'(error_sum[k][o]) / real'(error_count[k][o]) : 99.0;
+        if (mean[0][o] < mean[0][best]) best = o;
+      end
+      $display("INFO preamble of ONU %0d, %0d words from stream cycle %0d: the symbols sent follow the PRBS %0d symbols late; mean |soft error| %0.2f in the first %0d words and %0.2f in the last against the PRBS that the design trains on, %0.2f and %0.2f against the symbols sent, %0d hard decisions differ from them",
+               trained_onu[b], preamble, first, best, mean[0][0], block, mean[1][0], mean[0][best], mean[1][best],
+               hard[best]);
+      if (best == LATE_SYMBOLS) late_bursts++;
+    end
+    report("late preamble", $sformatf("%0d trained bursts, %0d of them %0d symbols late", trained_first.size(),
+                                      late_bursts, LATE_SYMBOLS),
+           late_bursts > 0);
+  endtask
+
+  // same-ONU announcements around the freeze of a trained burst, by their cycle minus the freeze
+  task automatic survey_refresh_offsets();
+    bit normal [int];
+    bit early [int];
+    bit covered;
+    string normal_list, early_list;
+    foreach (trained_first[b]) begin
+      int first, freeze, next_first;
+      bit cut;
+      first = trained_first[b];
+      cut = trained_end[b] <= first + trained_preamble[b] + 10;
+      freeze = cut ? trained_end[b] : first + trained_preamble[b] + 11;
+      next_first = stream_length;
+      for (int i = trained_end[b]; i < stream_length; i++)
+        if (stim[i][166]) begin
+          next_first = i;
+          break;
+        end
+      for (int i = first + 1; i < next_first; i++)
+        if (stim[i][165] && int'(stim[i][164:156]) == trained_onu[b] && i - freeze >= -8 && i - freeze <= 3) begin
+          if (cut) early[i - freeze] = 1'b1;
+          else normal[i - freeze] = 1'b1;
+        end
+    end
+    covered = 1'b1;
+    normal_list = "";
+    early_list = "";
+    for (int offset = -8; offset <= 3; offset++) begin
+      if (normal.exists(offset)) normal_list = {normal_list, $sformatf(" %0d", offset)};
+      if (early.exists(offset)) early_list = {early_list, $sformatf(" %0d", offset)};
+      if (offset >= -6 && offset <= 1 && !normal.exists(offset)) covered = 1'b0;
+      if (offset >= -5 && offset <= 1 && !early.exists(offset)) covered = 1'b0;
+    end
+    report("announcements around the freeze",
+           $sformatf("same-ONU announcements at%s cycles from a normal freeze and at%s from a burst end", normal_list,
+                     early_list),
+           covered);
+  endtask
+
   // vector runs
   int ops_done = 0;
   int ops_compared = 0;
@@ -963,6 +1187,7 @@ module manama_eq_tb;
     use_vectors = 1'b1;
     load_case(folder);
     survey_stimulus();
+    survey_trained_bursts();
     if (case_name == "training") prepare_training_trend();
     deadline_ns = 200.0 + 40.0 * ahb_period_ns + stream_length * 2.0 * rx_period_ns() * (slow_rate ? 2.0 : 1.0)
                   + op_count * 100.0 * ahb_period_ns;
@@ -1033,13 +1258,17 @@ module manama_eq_tb;
                $sformatf("preamble from stream cycle %0d, mean |soft error| %0.2f in the first block, %0.2f in the last",
                          training_first_word, first_mean, last_mean),
                blocks >= 2 && last_mean < first_mean / 2.0);
+        measure_training_loop();
+        report_preamble_alignment();
       end
       "store":
         report("store cases", $sformatf("%0d store and register reads compared", ops_compared), ops_compared > 0);
-      "sequence":
+      "sequence": begin
         report("sequencing cases", $sformatf("%0d announcements, %0d bursts, %0d reads compared",
                                              survey_announcements, survey_bursts, ops_compared),
                survey_announcements > 0 && survey_bursts > survey_announcements);
+        survey_refresh_offsets();
+      end
       "pipeline": begin
         report("16-word preamble and 40-cycle gap",
                $sformatf("%0d bursts of a 16-word preamble and 27 words or more, %0d followed by exactly 40 idle cycles and a burst",
@@ -1353,6 +1582,122 @@ module manama_eq_tb;
            errors == errors_before);
   endtask
 
+  // hresetn low for two cycles from offset cycles after the first data-phase cycle of an access
+  task automatic access_cut_by_hresetn(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                       input int offset);
+    hclk_drive_point();
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    hclk_sample_point();
+    for (int j = 0; j <= offset + 1; j++) begin
+      hclk_drive_point();
+      if (j == 0) begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+        if (write) ahb_hwdata = data;
+      end
+      if (j == offset) hresetn = 1'b0;
+      hclk_sample_point();
+    end
+    release_hresetn();
+  endtask
+
+  // hresetn alone while an rx handshake is up, then a new access in cycle r + 2, which must end
+  // with its own response
+  task automatic access_after_cut_handshake(input logic [31:0] train_cfg);
+    logic [127:0] old_row, new_row;
+    logic [31:0] data, seed;
+    logic [95:0] words;
+    bit error;
+    int errors_before, waits_alone;
+    string waits;
+    errors_before = errors;
+    old_row = pattern_row(50, 4);
+    new_row = pattern_row(51, 4);
+    write_row(50, old_row);
+    write_row(51, new_row);
+    ahb_access(1'b0, ADDR_SOFT_CFG, 32'h0, 3'd2, data, error);
+    waits_alone = ahb_waits;
+    waits = "";
+    for (int offset = 0; offset < 4; offset++) begin
+      // a register read after a register read
+      access_cut_by_hresetn(1'b0, ADDR_TRAIN_CFG, 32'h0, offset);
+      ahb_access(1'b0, ADDR_SOFT_CFG, 32'h0, 3'd2, data, error);
+      waits = {waits, $sformatf(" %0d", ahb_waits)};
+      if (error || data !== 32'(model_shift))
+        fail($sformatf("SOFT_CFG read after hresetn cut a TRAIN_CFG read at offset %0d: %s with %h, expected OKAY with %h",
+                       offset, pick(error, "ERROR", "OKAY"), data, model_shift));
+
+      // a row read after a row read
+      access_cut_by_hresetn(1'b0, 16'h2000 | 16'(50 << 4), 32'h0, offset);
+      ahb_access(1'b0, 16'h2000 | 16'(51 << 4), 32'h0, 3'd2, data, error);
+      waits = {waits, $sformatf("/%0d", ahb_waits)};
+      for (int w = 1; w < 4; w++) ahb_read(16'h2000 | 16'(51 << 4) | 16'(w << 2), words[32 * (w - 1) +: 32]);
+      if (error || {words, data} !== new_row)
+        fail($sformatf("row 51 read after hresetn cut a row 50 read at offset %0d: %s with %h, expected OKAY with %h",
+                       offset, pick(error, "ERROR", "OKAY"), {words, data}, new_row));
+
+      // a register read after a register write, which completes with its own data
+      seed = 32'(15'h1234 + 15'(offset));
+      access_cut_by_hresetn(1'b1, ADDR_PRBS_SEED, seed, offset);
+      ahb_access(1'b0, ADDR_TRAIN_CFG, 32'h0, 3'd2, data, error);
+      waits = {waits, $sformatf("/%0d", ahb_waits)};
+      if (error || data !== train_cfg)
+        fail($sformatf("TRAIN_CFG read after hresetn cut a PRBS_SEED write at offset %0d: %s with %h, expected OKAY with %h",
+                       offset, pick(error, "ERROR", "OKAY"), data, train_cfg));
+      ahb_check(ADDR_PRBS_SEED, seed, 32'h7FFF, "PRBS_SEED written by a write that hresetn cut");
+    end
+    report("access after hresetn cut an rx handshake",
+           $sformatf("own data in every read; wait states at offsets 0 to 3 (SOFT_CFG/row 51/TRAIN_CFG):%s, %0d for a read alone",
+                     waits, waits_alone),
+           errors == errors_before);
+  endtask
+
+  // A commit caught by an rx reset holds its request until the reset ends. The staged words are
+  // free while the rx domain is in reset, and a staged write placed after the reset must wait until
+  // the request has been answered. The write goes out 0 to 7 hclk cycles after rx_rst_n rises.
+  task automatic staged_writes_behind_caught_commit();
+    logic [127:0] first_row, second_row;
+    logic [31:0] status;
+    bit error;
+    int errors_before, waited;
+    string waits;
+    errors_before = errors;
+    waited = 0;
+    waits = "";
+    for (int delay = 0; delay < 8; delay++) begin
+      int row;
+      row = 96 + delay;
+      first_row = pattern_row(row, 5);
+      second_row = pattern_row(row, 6);
+      write_row(row, first_row);
+      for (int w = 0; w < 3; w++) ahb_write(16'h2000 | 16'(row << 4) | 16'(w << 2), second_row[32 * w +: 32]);
+      write_into_rx_reset(16'h2000 | 16'(row << 4) | 16'hC, second_row[127:96], error);
+      if (!error) fail($sformatf("commit of row %0d caught by rx reset: OKAY, expected ERROR", row));
+      wait_rx_cycles(8);
+      hclk_drive_point();
+      gen_rst_n = 1'b1;
+      hclk_sample_point();
+      hclk_idle(delay);
+      ahb_access(1'b1, 16'h2000 | 16'(row << 4), ~second_row[31:0], 3'd2, status, error);
+      if (error) fail($sformatf("staged write %0d hclk cycles after rx_rst_n rose: ERROR", delay));
+      waits = {waits, $sformatf(" %0d", ahb_waits)};
+      waited += ahb_waits > 0;
+      wait_status(32'h300, 32'h0, "caught commit answered", status);
+      check_row(row, first_row, "row whose commit an rx reset caught");
+      ahb_write(16'h2000 | 16'(row << 4) | 16'hC, second_row[127:96]);
+      store_model[row] = {second_row[127:32], ~second_row[31:0]};
+      check_row(row, store_model[row], "row committed after the rx reset");
+    end
+    report("staged writes behind a commit caught by rx reset",
+           $sformatf("wait states of the staged write 0 to 7 hclk cycles after rx_rst_n rose:%s", waits),
+           errors == errors_before && waited > 0);
+  endtask
+
   // a one-cycle rx reset 1 to 16 rx cycles into a row read: the read ends with ERROR, or with OKAY
   // and the new row, and the snapshot is one row or the other
   task automatic rx_pulses_into_reads();
@@ -1472,10 +1817,12 @@ module manama_eq_tb;
 
     check_error_responses(old_cfg);
     writes_into_hresetn();
+    access_after_cut_handshake(old_cfg);
 
     gen_stop();
     check_events("generated traffic");
     rx_reset_accesses();
+    staged_writes_behind_caught_commit();
     rx_pulses_into_reads();
     check_id_rate_status();
     report_generated({"through hresetn ", rate_label});
@@ -1559,6 +1906,44 @@ module manama_eq_tb;
            errors == errors_before);
   endtask
 
+  // a power-up reset at 12.5G returns RATE and every mux to 25G
+  task automatic power_up_at_slow_rate();
+    realtime seen;
+    logic [31:0] rate;
+    int errors_before;
+    errors_before = errors;
+    ahb_write(ADDR_RATE, 32'h1);
+    wait_rate(1'b1, seen);
+    bench_slow = 1'b1;
+    slow_rate = 1'b1;
+    wait_rx_cycles(LATENCY + 4);
+    gen_traffic = 1'b1;
+    wait_rx_cycles(60);
+    gen_stop();
+
+    hclk_drive_point();
+    hresetn = 1'b0;
+    gen_rst_n = 1'b0;
+    hclk_sample_point();
+    hclk_idle(15);
+    release_hresetn();
+    gen_rst_n = 1'b1;
+    ahb_read(ADDR_RATE, rate);
+    if (rate !== 32'h0) fail($sformatf("RATE after a power-up reset at 12.5G: %h, expected 0", rate));
+    wait_rate(1'b0, seen);
+    bench_slow = 1'b0;
+    slow_rate = 1'b0;
+    wait_rx_cycles(LATENCY + 4);
+
+    gen_configure(9);
+    gen_load_set(21, 2);
+    gen_traffic = 1'b1;
+    wait_rx_cycles(60);
+    gen_stop();
+    report("power-up reset at 12.5G", "RATE read 0, STATUS[4:0] 00000, traffic at 25G after it",
+           errors == errors_before);
+  endtask
+
   task automatic run_rate_switch();
     deadline_ns = 40000.0;
     slow_rate = 1'b0;
@@ -1587,6 +1972,7 @@ module manama_eq_tb;
     wait_rx_cycles(130);
     gen_stop();
     rewrite_rate();
+    power_up_at_slow_rate();
 
     check_events("generated traffic");
     check_id_rate_status();
