@@ -2,9 +2,9 @@ FLOW := python3 flow/lib/flow.py
 CHECK := python3 scripts/check_floorplan.py
 SWEEP_TAPS := 3 4 5 6 7
 
-.PHONY: all eq_slice manama_eq manama_eq-early handoff signoff own-checks ci ci-model ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
+.PHONY: all eq_slice manama_eq manama_eq-early handoff check-handoff signoff own-checks ci ci-model ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
 
-# both levels to GDS, each with its reports, and the slice's views
+# both levels to GDS, each with its reports and views
 all: eq_slice manama_eq
 
 eq_slice:
@@ -12,7 +12,7 @@ eq_slice:
 	$(CHECK) eq_slice --stage final
 
 manama_eq: eq_slice
-	$(FLOW) manama_eq final report gds handoff
+	$(FLOW) manama_eq final report abstract gds handoff
 	$(CHECK) manama_eq --stage final
 
 # the top through placement on the slice's placed views, before the slice
@@ -27,11 +27,18 @@ handoff: all
 	for level in eq_slice manama_eq; do \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
 	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
-	  cp build/$$level/final.spef $(HANDOFF)/$$level.spef && \
+	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/ && \
+	  for corner in ss tt ff; do \
+	    cp build/$$level/final_$$corner.spef $(HANDOFF)/$${level}_$$corner.spef && \
+	    cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/ || exit 1; \
+	  done && \
 	  cp build/$$level/handoff/* $(HANDOFF)/ || exit 1; \
 	done
-	cp build/eq_slice/abstract/eq_slice.lef build/eq_slice/abstract/eq_slice_*.lib $(HANDOFF)/
 	ls -l $(HANDOFF)
+
+# the views against the netlists and each block's own timing
+check-handoff:
+	python3 scripts/check_handoff.py --handoff $(HANDOFF)
 
 # every level rebuilt to GDS, then the sign-off and the project's own checks
 OWN_CHECKS := check-floorplan-final slvt-share clock-tree flat-timing scan-shift reset-sim rate-switch-SS rate-switch-FF
@@ -138,3 +145,35 @@ ci-early-eq_slice: ci-place
 ci-early-manama_eq:
 	$(FLOW) manama_eq synth
 	signoff run signoff/manama_eq.toml --early build/manama_eq/synth.v --out build/signoff-ci-early-manama_eq
+
+# the specification's analyses, each on the build in build/ unless
+# ANALYSIS_ARGS names another, for example
+# make analyses ANALYSIS_ARGS="--build DIR --out DIR"
+ANALYSES := ir-drop buses mux-sync power loops
+ANALYSIS_ARGS :=
+
+.PHONY: analyses $(addprefix analysis-,$(ANALYSES))
+
+analyses:
+	@passed=0; failed=0; \
+	for analysis in $(ANALYSES); do \
+	  if $(MAKE) --no-print-directory analysis-$$analysis; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "failed: analysis-$$analysis"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+analysis-ir-drop:
+	python3 scripts/ir_drop.py $(ANALYSIS_ARGS)
+
+analysis-buses:
+	python3 scripts/buses.py $(ANALYSIS_ARGS)
+
+analysis-mux-sync:
+	python3 scripts/mux_sync.py $(ANALYSIS_ARGS)
+
+analysis-power:
+	python3 scripts/power.py $(ANALYSIS_ARGS)
+
+analysis-loops:
+	python3 scripts/loops.py $(ANALYSIS_ARGS)

@@ -38,14 +38,20 @@ pins            pins placed by edge and order
 taps            tap cells, which serve as end caps in ASAP7
 pdn             power grid and global connections
 global_place    timing-driven global placement
-resize          design repair, then setup repair with ideal clocks
+resize          a buffer at every port, buffer trees on ``test_mode`` and
+                ``scan_en``, spare cells, design repair, then setup repair
+                with ideal clocks
 detail_place    legalization and mirroring
 scan_chains     scan chains stitched by location, lockup latches, gates
-clock           clock tree, then setup and hold repair at SS and FF
+clock           clock mux cells placed and fixed, clock tree, then setup
+                and hold repair at SS and FF in ``func_25g``
+clock_hold      hold repair in ``shift``, ``func_12g5`` and ``func_25g``,
+                one session a mode
 groute          global route, then repair against the routed estimate
+groute_hold     hold repair of each mode again, on the routed estimate
 route           detailed route
-eco             repair on extracted parasitics, with the touched nets
-                routed again
+eco             leaf buffers for listed clock pins, with the touched nets
+                routed again (none listed in this build)
 final           filler and decap cells, extraction, netlist, SPEF, DEF
 report          timing, cell counts, routability estimate and a picture
 abstract        LEF of the slice, Liberty at SS, TT and FF, one session each
@@ -56,10 +62,15 @@ handoff         pin order and the resolved SDC of each mode
 
 The stages from ``clock`` on time the slow (SS) and fast (FF) corners
 together in one session, and leave ``scan_en`` free, so that the scan paths
-get hold repair with the mission paths. The shift mode is not loaded there,
-because the constraints of one mode can't be replaced in an OpenSTA session
-once its ports have delays with a reference pin. ``report``, ``abstract`` and
-``handoff`` load one corner. The thread count of each stage is pinned in the
+get hold repair with the mission paths. The constraints of one mode can't be
+replaced in an OpenSTA session once its ports have delays with a reference
+pin, so ``clock_hold`` and ``groute_hold`` run once for each mode, each
+session on the database of the one before: ``shift`` first, where the rx
+and hclk registers share ``scan_clk``, then ``func_12g5``, then
+``func_25g``, whose setup binds. Each session repairs setup without
+removing buffers, so that the hold buffers of an earlier mode stay, then
+repairs hold with a margin of 10 ps at both corners. ``report``,
+``abstract`` and ``handoff`` load one corner. The thread count of each stage is pinned in the
 setup (8, and 10 for ``route`` and ``eco``).
 
 ==========================  ==================================================
@@ -252,11 +263,20 @@ west   ``adc_sample`` beside the slice that takes each symbol, symbol 0   M4
        to the north. ``rx_fast``, ``rx_slow``, ``scan_clk``,
        ``rx_rst_n`` and ``adc_burst`` in the channel between slices 1
        and 2, at the middle of the edge
-north  ``mac_*``, ``hclk``, ``hresetn`` and ``ahb_*``, west of the SRAMs  M5
+north  ``hclk``, ``hresetn`` and ``ahb_*``, west of the SRAMs, and       M5
+       ``mac_*`` at the east end, above the column between the slices
+       and the SRAMs
 east   ``ldpc_soft`` in symbol order from the north, then ``ldpc_valid``  M4
        south of the SRAMs
 south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``              M5
 =====  =================================================================  =====
+
+The MAC pins stand at the east end of the north edge, within 12 um of the
+slices' east edge. Spread along the edge, they drew the MAC input registers
+into the narrow strip above ``u_slice_0``, where the clock tree reached them
+through long leaf wires: those registers were clocked up to 100 ps after
+the mean of the port registers, their inputs needed up to 20 hold buffers,
+and the same paths then missed setup by 38 ps at the global route.
 
 The top routes its signals on M2 to M7 and keeps M8 and M9 for power.
 
@@ -275,6 +295,16 @@ the top (``u_lms/u_gradient_gate`` and ``u_lms/u_sum_gate``).
 Clocks are ideal up to detailed placement. The mux cells stay in the case
 analysis of each mode (the ``B`` pins of ``u_fast_and`` and ``u_slow_and``,
 and ``test_mode``).
+
+The ``clock`` stage places each mux's gates and enable flops together at the
+mean position of the three clock pins, and fixes them before the tree is
+built. Placed by their loads, the top's ``u_test_mux`` stood 205 um east of
+``u_rate_or``, so the OR gate drove that wire and the tree builder's wire
+repair put a buffer on it (``wire2075``, about 75 ps). In the slice the test
+mux stood in the middle of the slice for the same reason. The tree builder
+puts its root buffer at the centre of the sinks, so a BUFx12f beside the
+mux (``clock_mux_drive``) takes over the wire from the AO22 after the tree
+is built. It delays every register behind the mux alike.
 
 Clock trees
 -----------
@@ -312,6 +342,27 @@ hangs two levels above the leaf of the nearest register of its own tree. The
 SRAMs are therefore clocked a little early, which spares hold buffers on
 their inputs (each input needs 50 ps of hold) and costs setup slack that the
 SRAM inputs have.
+
+The sign-off holds the registers on port paths within 5% of the period
+(48 ps) of their mean. After the tree, a top register on a port path that
+is clocked more than 40 ps after that mean is moved to the leaf net of a
+register of the same tree within 40 um whose clock comes nearer the mean.
+The test pins and ``scan_in``, held in every mode, count for no port path.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes after release. A group
+holds INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1, AND2x2, OR2x2,
+XOR2x1 and DFFHQNx1 (all RVT) with a TIELOx1 that ties every input low.
+The groups stand on a grid over the core (16 by 3 in the slice, 18 by 12
+at the top, where no group goes under a slice or an SRAM), so that a
+change finds a group within about 10 um in the slice and within the top's
+columns and channels. They are placed in the ``resize`` stage after global
+placement and marked do-not-touch, so that no repair takes or resizes them,
+except the flop, since the tree builder stops on a do-not-touch flop. The
+flop's clock is tied low, so it is no sink of any tree. Spare cells count
+in utilization. The hand-off views list each by name, master and place.
 
 Power grid
 ----------

@@ -15,5 +15,9 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# the timing model for the chip is written without input drivers, because
+# write_timing_model would add the driver's delay to every arc
+if {![info exists ::env(TIMING_MODEL)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]

@@ -5,9 +5,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # mode
 # 25g holds the fast leg of the top's mux open and the slow leg shut, so
-# rx_fast alone reaches the rx registers
-set_case_analysis 1 [get_pins u_clock_mux/u_fast_and/B]
-set_case_analysis 0 [get_pins u_clock_mux/u_slow_and/B]
+# rx_fast alone reaches the rx registers. the timing model for the chip keeps
+# both legs live, so that one view times the ports in either rate
+if {![info exists ::env(TIMING_MODEL)]} {
+  set_case_analysis 1 [get_pins u_clock_mux/u_fast_and/B]
+  set_case_analysis 0 [get_pins u_clock_mux/u_slow_and/B]
+}
 # test clocking and scan shift are off in mission mode, and scan_in only
 # matters while scan_en is high
 set_case_analysis 0 [get_ports {test_mode scan_en}]

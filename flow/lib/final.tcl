@@ -25,3 +25,10 @@ save_design
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
+
+# one spef for each corner of the timing views. the kit's extraction rules
+# hold a single model, so each is a copy of the one extraction, as in the
+# sign-off's own parasitics
+foreach corner [setup_value abstract_corners] {
+  file copy -force $build/final.spef $build/final_[string tolower $corner].spef
+}

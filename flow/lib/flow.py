@@ -250,8 +250,11 @@ class Runner:
         package.write_text(text)
 
     def block_views(self, block):
-        level = self.level(block)
-        return [level.build / "abstract" / f"{block}.lef", level.build / "abstract" / f"{block}_ss.lib"]
+        # the layout view first: the stages ahead of the clock tree read it alone
+        folder = self.level(block).build / "abstract"
+        return [folder / f"{block}.lef"] + [folder / f"{block}_{corner}{suffix}"
+                                             for corner in ("ss", "tt", "ff")
+                                             for suffix in (".lib", "_latency.txt")]
 
     def run(self, level, stage, force=False):
         if stage not in level.stages:
@@ -280,7 +283,7 @@ class Runner:
         if parent:
             env["FLOW_INPUT"] = str(level.output(parent))
         for block in level.setup.get("blocks", "").split():
-            lef, lib = self.block_views(block)
+            lef, lib = self.block_views(block)[:2]
             env[f"FLOW_BLOCK_LEF_{block}"] = str(lef)
             env[f"FLOW_BLOCK_LIB_{block}"] = str(lib)
         script = level.script(stage)

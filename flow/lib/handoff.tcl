@@ -27,6 +27,26 @@ foreach row [lsort -index 2 [lsort -real -index 5 [lsort -real -index 4 $rows]]]
 }
 close $handle
 
+# spare cells, at the lower left corner of each cell as in the DEF
+set rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend rows [list [$inst getName] [[$inst getMaster] getName] \
+      [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
+  }
+}
+set handle [open $views/${design}_spares.csv w]
+puts $handle "instance,master,x_um,y_um,orientation"
+foreach row [lsort -dictionary -index 0 $rows] {
+  puts $handle [join $row ,]
+}
+close $handle
+puts "spare cells: [llength $rows]"
+if {[llength [setup_value spare_cells]] > 0 && [llength $rows] == 0} {
+  error "the setup names spare cells, but no instance is named spare_*"
+}
+
 # constraints of one mode a session, as the routed level resolves them at
 # the slow corner
 set mode $::env(FLOW_CORNER)

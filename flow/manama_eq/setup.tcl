@@ -1,5 +1,5 @@
 set design manama_eq
-set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock clock_hold groute groute_hold route eco final report check gds handoff}
+set stages {synth scan floorplan macros pins taps pdn global_place resize detail_place scan_chains clock clock_hold groute groute_hold route eco final report abstract check gds handoff}
 set blocks {eq_slice}
 
 # synthesis, with the slice as a black box
@@ -74,6 +74,7 @@ set timing_vts {LVT RVT SLVT}
 set derate_early 0.95
 set derate_late 1.05
 set slvt_limit 32
+set abstract_corners {SS TT FF}
 
 # placement
 set place_density 0.65
@@ -92,7 +93,7 @@ set spare_cells {
   AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AND2x2_ASAP7_75t_R OR2x2_ASAP7_75t_R
   XOR2x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
 }
-set spare_grid {12 8}
+set spare_grid {18 12}
 
 # clock tree. the sram clock pins are hung on the register tree afterwards
 set clock_wire_layer M5
@@ -154,6 +155,10 @@ set groute_repair_design_args {-max_wire_length 1000}
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
 
-# threads of the routing stages
+# threads of the routing stages, and of the stages up to the scan chains
 set route_threads 10
 set eco_threads 10
+foreach name {pins taps pdn global_place resize detail_place scan_chains} {
+  set ${name}_threads 4
+}
+unset name
