@@ -15,7 +15,7 @@ from gatesim import MISS, PASS, ROOT, cannot
 
 PATTERN_BITS = 96
 BUFFERS = ("BUF", "HB1", "HB2", "HB3", "HB4")
-REPORT_LINE = re.compile(r"chain (\d+) length (\d+)|lockups (\d+)")
+REPORT_LINE = re.compile(r"chain (\d+) length (\d+)|lockups (\d+)|gate (\S+) on (scan_out\[\d+\])")
 
 
 class ChainError(Exception):
@@ -31,6 +31,8 @@ def read_report(path):
         match = REPORT_LINE.fullmatch(line.strip())
         if not match:
             cannot(f"{path} line {number} is not understood: {line!r}")
+        if match.group(4) is not None:
+            continue
         if match.group(3) is not None:
             lockups = int(match.group(3))
         else:

@@ -31,6 +31,50 @@ proc touch_inst {inst} {
 
 source $::env(FLOW_LIB)/ports.tcl
 
+# cells on paths that the extracted routes leave short of setup go to their
+# SLVT twin, which keeps the footprint and the pins, so that no wire moves.
+# a session of its own extracts and lists them, since extraction rewrites
+# the wires of the database it measures
+set swapped 0
+set swapped_insts {}
+if {[setup_value eco_vt_swap_margin] ne ""} {
+  set ::env(ECO_PATH_CELLS) $build/scratch/eco_path_cells.txt
+  file delete $::env(ECO_PATH_CELLS)
+  exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
+    $::env(FLOW_LIB)/eco_paths.tcl >@ stdout 2>@ stderr
+  set handle [open $::env(ECO_PATH_CELLS)]
+  set listed [split [string trim [read $handle]] \n]
+  close $handle
+  foreach line $listed {
+    lassign $line name master
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem flavour]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$inst eq "NULL" || $twin eq "NULL"} {
+      error "no instance $name or no SLVT twin of $master"
+    }
+    if {![$inst swapMaster $twin]} {
+      error "$name cannot take ${stem}SL"
+    }
+    lappend swapped_insts $inst
+    incr swapped
+  }
+  puts "cells swapped to SLVT: $swapped"
+}
+
+
+# a swapped cell's nets are routed again where the swap took their wires
+foreach inst $swapped_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+      touch_net $net
+    }
+  }
+}
+
 global_route -start_incremental
 
 # register clock pins that sit far from the leaf buffer that drives them.
@@ -94,8 +138,24 @@ if {[dict size $touched] > 0} {
   set violations 0
 }
 puts "routing violations after the eco: $violations"
+
+# every signal net with a load keeps its wire
+set open 0
+foreach net [$block getNets] {
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[$net getSigType] eq "SIGNAL" && $terms > 1 && [$net getWire] eq "NULL"} {
+    if {$open < 10} {
+      puts "unrouted net [$net getName]"
+    }
+    incr open
+  }
+}
+if {$open > 0} {
+  error "$open signal nets have no wire after the eco"
+}
 set handle [open $reports/eco.txt w]
 puts $handle "new_cells [llength $added]"
+puts $handle "swapped_to_slvt $swapped"
 puts $handle "nets_routed [dict size $touched]"
 puts $handle "violations $violations"
 close $handle
@@ -106,6 +166,9 @@ save_design
 # judged on extracted wires, after the save
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# the extraction reaches the timer only through a SPEF
+write_spef $build/scratch/eco.spef
+read_spef $build/scratch/eco.spef
 report_corners "after the eco"
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} \
   -digits 1 > $reports/eco_setup.rpt

@@ -155,6 +155,10 @@ set groute_repair_design_args {-max_wire_length 1000}
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
 
+# the eco stage moves the cells of paths within 15 ps of a setup miss on the
+# extracted routes to SLVT
+set eco_vt_swap_margin 15.0
+
 # threads of the routing stages, and of the stages up to the scan chains
 set route_threads 10
 set eco_threads 10
