@@ -139,6 +139,13 @@ which the chip must present the data at the pin. An output budget is the
 part of the period that the block leaves to the chip's path from the pin.
 The minimum delay of every budget is 0.
 
+Because the budgets count from the registers' mean clock arrival, and not
+from the clock pin, the chip must clock the LDPC decoder's input registers
+and the ADC's and MAC's launching registers with that arrival (the
+insertion delay in the Liberty). Counted from an ideal edge at the clock
+pin, the 25G output path to ``ldpc_soft[40]`` would miss by 168.4 ps
+(design review, case S3, on the routed top of commit d9ad738).
+
 ==============  ====================  ====================  ====================
 interface       func_25g              func_12g5             shift
 ==============  ====================  ====================  ====================

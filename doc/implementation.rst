@@ -50,8 +50,9 @@ clock_hold      hold repair in ``shift``, ``func_12g5`` and ``func_25g``,
 groute          global route, then repair against the routed estimate
 groute_hold     hold repair of each mode again, on the routed estimate
 route           detailed route
-eco             leaf buffers for listed clock pins, with the touched nets
-                routed again (none listed in this build)
+eco             cells of paths within 15 ps of a setup miss on the
+                extracted routes swapped to SLVT (top), and leaf buffers
+                for listed clock pins with their nets routed again
 final           filler and decap cells, extraction, netlist, SPEF, DEF
 report          timing, cell counts, routability estimate and a picture
 abstract        LEF of the slice, Liberty at SS, TT and FF, one session each
@@ -78,8 +79,10 @@ make target                 result
 ==========================  ==================================================
 ``make``                    both levels to GDS, with reports and checks
 ``make eq_slice``           the slice, its reports, abstract, GDS and checks
-``make manama_eq``          the top, its reports, GDS and checks
+``make manama_eq``          the top, its reports, abstract, GDS and checks
 ``make handoff``            the hand-off views of both levels
+``make check-handoff``      the hand-off views checked against each level
+``make analyses``           the specification's analyses on the built levels
 ``make signoff``            both levels, the sign-off and the own checks
 ``make LEVEL-STAGE``        one stage and the stages before it
 ``make redo-LEVEL-STAGE``   one stage again, though nothing changed
@@ -583,27 +586,37 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both levels in ``build/handoff``: the
-GDS, the netlist and the SPEF of each level, the slice's LEF and its Liberty
-at SS, TT and FF, the pin order of each level as a table of pin, direction,
-edge, layer and position, and the SDC of each mode as the routed level
-resolves it at SS (with the port budgets' reference registers named). The
-slice's timing views come from an SDC without ``set_driving_cell``, one
-corner to a session, and the mean clock arrival at the slice's registers is
-written beside each view for the top's tree.
+GDS, the routed netlist, a LEF abstract, Liberty at SS, TT and FF, a SPEF
+for each corner, the SDC of each mode as the routed level resolves it at
+SS, the pin list and the spare cells with their places. One abstract stage
+serves both levels. It closes every layer up to the level's top signal
+layer (M6 for the slice, M7 for the top) and makes the top's M8 and M9
+straps its supply pins. Each corner's Liberty comes from a session of its
+own, from the functional constraints read with ``TIMING_MODEL`` set, so
+that no input driver and no output load goes into an arc and both legs of
+the rate mux stay live. The mean clock arrival at the registers is written
+beside each view, for the parent's tree. ``make check-handoff``
+(``scripts/check_handoff.py``) checks that every view exists, that the LEF
+pins match the netlist's ports, and that each corner's Liberty times one
+port of each interface within 2% of the level's own timing. The hand-off
+notes for the chip team are in the hand-off manual.
 
 Open items
 ----------
 
-Each open item stands in ``signoff/pending`` with its figures. The slice's
-ECO puts its delay cells behind ``scan_in`` at the pin, and chain 1's first
-flop is far from it (slew at its SI). The slice's insertion delay is over
-its budget at the reset synchronizer, behind the tree builder's delay chain
-on the ungated branch. The top's flow repairs hold in ``func_25g`` alone,
-so shift, where the rx and hclk registers share ``scan_clk``, misses hold
-on the handshake registers and at the scan and AHB inputs. The top's port
-registers spread by 171 ps, since the top's clock mux cells lie apart and a
-wire buffer of the repair sits on its tree; ``test_mode`` is unbuffered,
-since the repair sees a constant; the port-buffer rule takes a hold buffer
-beside logic for a port buffer; and the slices' timing views carry no
-logic function, so the top's timer cannot see that ``scan_out`` is held low
-in the functional modes.
+Each open item stands in ``signoff/pending`` with its figures and cause,
+and the records ``slice_closure`` and ``top_closure`` tell how each was
+found. In the slice, three port buffers at the east edge drive
+``coef_e6_reg`` D pins up to 142 um away (395 ps of slew after routing,
+which the estimates before routing did not show), and the reset
+synchronizer's two flops sit at the end of a long leaf (126 ps of clock
+slew at TT), since the closure pass dropped the ECO's leaf buffer for
+them. The slice's insertion delay is 363.9 ps against 350 ps. At the top,
+hold misses at FF by up to 13 ps on paths into ``u_lms/coef_value_reg``
+and in shift by up to 15 ps at the AHB snapshot registers and address
+inputs, because the routed wires fall short of the global route's estimate
+by more than the 10 ps hold margin. The top's ``test_mode`` net carries a
+chain of wire buffers from the long-wire repair after the global route,
+which sees the net as a constant, and the AHB outputs, whose pins stand
+about 100 um west of the AHB logic since the MAC pins took the east end of
+the north edge, reach 437 ps of slew through their wire-buffer chains.

@@ -29,10 +29,20 @@ slice, ECO on the clean routes             final         +8.5      0         +23
 top, SRAMs on track, trunks to the slices  clock         +7.1      0         +18.2      -         not run    -
 top, SRAMs on track, trunks to the slices  groute        -12.4     -12.4     +28.6      0         not run    -
 top, SRAMs on track, trunks to the slices  final         -26.0     -41.9     +25.1      0         0          2,556
+slice, closure pass                        clock         +5.2      0         +21.9      -         not run    -
+slice, closure pass                        groute        +0.1      0         +31.2      0         not run    -
+slice, closure pass                        final         +3.5      0         +29.8      0         0          6,964
+top, closure pass, MAC pins at east end    clock         +90.8     0         +29.6      -         not run    -
+top, closure pass, MAC pins at east end    groute        -48.6     -114.4    +31.1      0         not run    -
+top, closure pass, before the ECO          final         -48.4     -48.4     +26.9      0         not run    2,607
+top, closure pass, after the ECO           final         +64.3     0         +26.9      0         0          2,607
 =========================================  ============  ========  ========  =========  ========  =========  ==========
 
 The records of the runs that decided something are the synthesis sweep, the
 slice placement, the top placement, the slice clock tree, the slice route,
-the slice sign-off, the slice's ECO and the top clock tree and route. The
+the slice sign-off, the slice's ECO, the top clock tree and route, and the
+closure pass of each level (``slice_closure``, ``top_closure``). The
+closure rows count hold buffers as a figure of their own: 1,099 in the
+routed slice and 2,392 in the routed top. The
 top's routed row is the flow's own report on the extracted routes; the
 sign-off figures of both levels stand in runs/signoff.csv.
