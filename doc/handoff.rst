@@ -126,9 +126,9 @@ meets the rx clocks only through two-flop synchronizers and handshakes.
 
 The Liberty gives the insertion delay of each clock pin as clock tree path
 arcs, to which the chip balances its tree. The mean arrival at the top's own
-rx registers, from an ideal edge at the pin, was 426.4 ps at SS, 341.2 ps at
-TT and 297.1 ps at FF (abstract stage on the routed database of commit
-d9ad738, ``manama_eq_CORNER_latency.txt``).
+rx registers, from an ideal edge at the pin, is 375.0 ps at SS, 302.3 ps at
+TT and 264.7 ps at FF (abstract stage on the routed database of run
+``top_closure``, ``manama_eq_CORNER_latency.txt``).
 
 Port budgets
 ------------
@@ -340,36 +340,36 @@ exited with 1. With the library inside the copy renamed to
 Sign-off figures
 ----------------
 
-The figures in this section and the next are those of the snapshot build of
-commit d9ad738 and its sign-off runs (run ``top_route``, second pass, and
-run ``slice_eco``). They will be replaced by the final runs.
+The figures in this section and the next are those of the closure pass
+(runs ``slice_closure`` and ``top_closure``, flow of commit ef9e739 on the
+RTL of the freeze) and of their whole sign-off runs.
 
-``signoff run`` on the routed top ended ``SIGNOFF OPEN``. DRC, LVS, routing,
-IR drop, power, equivalence, gate-level simulation, crossings and SDC are
-among its 24 passed checks, and slack, clocks, electrical, constrained and
-levels are open. The slice's own run passed 25 checks and missed
-electrical.
+``signoff run`` on the routed top ended ``SIGNOFF FAIL`` with 25 checks passed (DRC, LVS, routing, clocks, IR drop, power, equivalence, gate-level simulation, crossings, SDC, mutants and coverage among them), electrical and constrained failed, and slack and levels open. The slice's own
+run ended ``SIGNOFF OPEN`` with 25 checks passed and clocks and electrical
+open.
 
 =================================  ===========  ===========  ===========
 figure                             SS           TT           FF
 =================================  ===========  ===========  ===========
-setup slack, ``func_25g``          +26 ps       +207 ps      +302 ps
-setup slack, ``func_12g5``         +56 ps       +303 ps      +368 ps
-setup slack, ``shift``             +75 ps       +108 ps      +127 ps
-hold slack, functional modes       +25 ps       +13 ps       -28 ps
-hold slack, ``shift``              -108 ps      -94 ps       -86 ps
+setup slack, ``func_25g``          +63.6 ps     +252.7 ps    +305.8 ps
+setup slack, ``func_12g5``         +44.1 ps     +251.3 ps    +348.0 ps
+setup slack, ``shift``             +28.4 ps     +70.9 ps     +95.1 ps
+hold slack, functional modes       +26.9 ps     +11.7 ps     -12.9 ps
+hold slack, ``shift``              -9.8 ps      -10.9 ps     -14.6 ps
 =================================  ===========  ===========  ===========
 
 ==================================  =========================================
 figure                              value
 ==================================  =========================================
-static IR drop                      1.38% (9.7 mV), limit 1.5%
-power at TT                         63.6 mW, of which 55.1 mW in the SRAMs
+static IR drop                      0.73% (5.1 mV), limit 1.5%
+power at TT                         20.4 mW, of which 11.8 mW in the SRAMs
                                     (estimate, from their typical views) and
-                                    4.0 mW in the top's clock trees
-rate switch                         at most 4.1 ``rx_slow`` cycles, shortest
-                                    phase 457 ps at SS
-scan shift                          8 chains, no wrong bit
+                                    4.1 mW in the top's clock trees
+rate switch                         at most 4.0 ``rx_slow`` cycles, shortest
+                                    phase 467 ps at SS and 477 ps at FF
+scan shift                          8 chains of 2,007 or 2,008 flops through
+                                    13 lockup latches, no wrong bit
+insertion delay, pin to flop        505.2 ps at SS (limit 600 ps)
 ==================================  =========================================
 
 Known limitations
@@ -379,31 +379,22 @@ The block is not signed off. The misses of the sign-off and of the
 project's own measurements stand with their figures in
 ``signoff/pending``.
 
-* Hold misses at FF by up to 28 ps on 18 paths from the MAC inputs into the
-  sequencer. In ``shift`` it misses on 113 (SS) to 202 (FF) endpoints by up
-  to 108 ps, on the handshake registers, the AHB inputs and the
-  ``scan_in`` pins, because the flow repairs hold in ``func_25g`` alone.
-* The top's port registers spread 171 ps at SS against 48 ps, and one clock
-  pin has 89 ps of slew at TT against 60 ps.
-* ``test_mode`` is unbuffered (1.5 ns of slew at SS on 27 pins), and 13 ports
-  meet logic beside a hold buffer instead of through a port buffer.
-* In the functional modes the 8 ``scan_out`` pins count as unconstrained,
-  since the slices' timing views carry no logic function.
-* Across the hierarchy the largest insertion delay is 618.9 ps against
-  600 ps, and the port registers of both levels spread 102.8 ps against
-  100 ps (130.3 ps in shift). Flat timing misses hold at FF by 32.0 ps in the
-  functional modes (10.5 ps on paths that cross into a slice) and in shift
-  by 103.6 ps at SS.
-* The views written from the snapshot build count the 4 fF output load of
-  the block's own constraints into the clock-to-output arcs, and the chip's
-  timer adds its load again through the arcs' tables. The hand-off check on
-  those views finds the slice's outputs 12 to 37 ps late and the top's
-  ``ldpc_soft`` 6 to 14 ps late against the blocks' own timing, the largest
-  at SS, so that the check misses 30 of its 192 comparisons. A late view of
-  a slice output hides hold misses at the top. Views written with the
-  outputs' load set to 0 before ``write_timing_model`` passed all 192
-  comparisons, the largest difference being 2.8 ps (``ahb_hrdata[0]`` at FF,
-  limit 9.6 ps).
+* Hold misses at FF by up to 13 ps on 53 endpoints into
+  ``u_lms/coef_value_reg``, and in ``shift`` by up to 15 ps on 67 endpoints
+  at FF (AHB snapshot registers and address inputs).
+* The ``test_mode`` net carries a chain of wire buffers from the long-wire
+  repair after the global route, with up to 2.35 ns of slew at SS, and the
+  AHB outputs reach up to 437 ps of slew through their wire-buffer chains,
+  since the AHB pins stand about 100 um west of the AHB logic.
+* In ``shift`` the 8 ``scan_out`` pins count as unconstrained, since the
+  slices' timing views carry no scan arcs.
+* The slice misses slew at three port-fed D pins (395 ps at SS) and clock
+  slew at its reset synchronizer (126 ps at TT). Its insertion delay is
+  363.9 ps against 350 ps.
+* The port registers of both levels spread 133.8 ps at SS against 100 ps,
+  the latest being the top's ``u_lms/coef_value_reg``.
+* The Liberty carries no scan arcs, so the chip times shift by the budgets
+  above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view
   only and no layout. The GDS holds them as empty cells, and figures that
   rest on their timing or power are estimates.

@@ -83,8 +83,8 @@ utilization 67.2% and the SLVT share 22.8%.
 Sign-off
 --------
 
-A run of every check but the bench, coverage, mutants and design (the bench
-was being extended at the time) gave:
+The whole run (``signoff run signoff/eq_slice.toml -j 6 --record``, 70
+minutes) ended:
 
 .. code-block:: text
 
@@ -94,13 +94,29 @@ was being extended at the time) gave:
    PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
    OPEN  electrical   13 of 19 items passed
          fail slew/func_25g/SS: 3 pins over; worst coef_e6_reg[11]/D 0.3952 ns (at most 0.32)
-   FAIL  clocks       12 of 15 items passed
+   OPEN  clocks       12 of 15 items passed
          fail slew/func_25g/TT: 126.43 ps (at most 60), u_reset_sync/u_sync/stage_reg[0]/CLK; 2 of 3305 pins over
+   SIGNOFF OPEN eq_slice (not signed off): 25 passed; open: clocks, electrical
 
-The whole run, which also records the figures in ``runs/signoff.csv``, is in
-the section below.
+The worst path of each mode, from the slack check:
+
+==============  ======  =========  ================================================================
+check           corner  slack      path
+==============  ======  =========  ================================================================
+setup func_25g  SS      +3.5 ps    u_terms/group_term_reg[79]/QN to g_lane[4].u_lane/group_s4_reg[24]/D
+setup func_12g5 SS      +81.3 ps   rate_sel to u_clock_mux/u_slow_select_sync/stage_reg[0]/D
+setup shift     SS      +68.5 ps   u_clock_mux/en_fast_reg/QN to u_clock_mux/u_slow_other_sync/stage_reg[0]/D
+hold, all modes FF      +1.1 ps    u_gradient/sample_s4_reg[24]/QN to u_gradient/sample_s5_reg[24]/D
+hold, all modes SS      +29.8 ps   g_lane[5].lane_nonlinear_coef_reg[15]/QN to g_lane[4].u_lane/group_s4_reg[53]/SI
+==============  ======  =========  ================================================================
+
+Port registers stand within 30.3 ps of their mean at SS (limit 48.2 ps),
+the static drop is 0.28% (limit 0.5%) and power 10.87 mW at TT, 2.32 mW of
+it in the clock tree. Mutants: 28 of 30 and 18 of 20; coverage 100% of
+lines and branches.
 
 Misses and their causes
 -----------------------

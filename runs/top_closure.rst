@@ -34,15 +34,16 @@ What changed
 Clock tree
 ----------
 
-Latency of the top's own rx registers at the clock stage (placement
-estimate, SS, ``func_25g``), from the clock pin:
+Latency of the top's own rx registers from the clock pin, at SS in
+``func_25g`` (the trial at its clock stage on the placement estimate, the
+others routed):
 
 ================================================  ========  ========  ========
 build                                             min (ps)  max (ps)  mean
 ================================================  ========  ========  ========
 ``top_route`` (final, extracted)                  404.3     618.9     448.8
 trial on the ``top_route`` floorplan, mux moved   341.9     440.0     383.8
-this pass, clock stage                            see the own measurements below
+this pass, routed (final, extracted)              369.0     505.2     401.4
 ================================================  ========  ========  ========
 
 The tree stage inserted 1,983 hold buffers (1,971 in ``top_route``), the
@@ -85,4 +86,79 @@ stage again and stays open.
 Sign-off
 --------
 
-See the section below, added with the whole run.
+The whole run (``signoff run signoff/manama_eq.toml -j 8 --record``, 74
+minutes, on the top after the ECO) ended:
+
+.. code-block:: text
+
+   PASS  clocks       21 of 21 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   10 of 19 items passed
+         fail slew/func_25g/SS: 23 pins over; worst wire2159/A 2.351 ns (at most 0.32), _22050_/A 2.098 ns (at most 0.32)
+   OPEN  slack        55 of 60 items passed
+         fail hold/func_25g/FF: -0.012946 ns (at least 0), u_lms/active_set_reg[83]/QN to u_lms/coef_value_reg[179]/D; 53 of 6796 endpoints miss
+         fail hold/shift/FF: -0.014625 ns (at least 0), u_ahb/u_rx/result_reg[83]/QN to u_ahb/snapshot_reg[83]/D; 67 of 5569 endpoints miss
+   FAIL  constrained  25 of 26 items passed
+         fail endpoints/shift: 8 endpoints are unconstrained: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF FAIL manama_eq (not signed off): 25 passed; failed: electrical, constrained; open: slack, levels
+
+Electrical and constrained failed because their rows went into the pending
+list after the run had started; they stand there now.
+
+================================  =========  =========  =========
+worst slack                       SS         TT         FF
+================================  =========  =========  =========
+setup, ``func_25g``               +63.6 ps   +252.7 ps  +305.8 ps
+setup, ``func_12g5``              +44.1 ps   +251.3 ps  +348.0 ps
+setup, ``shift``                  +28.4 ps   +70.9 ps   +95.1 ps
+hold, functional modes            +26.9 ps   +11.7 ps   -12.9 ps
+hold, ``shift``                   -9.8 ps    -10.9 ps   -14.6 ps
+================================  =========  =========  =========
+
+The clocks check, which run ``top_route`` failed with port registers 171 ps
+apart and 89 ps of clock slew, now passes: rx port registers within 38.5 ps
+of their mean at SS (limit 48.2 ps), and at most 45.1 ps of clock slew at
+TT. The static drop is 0.73% (limit 1.5%), power 20.4 mW at TT (11.8 mW of
+it in the SRAMs' views, 4.1 mW in the clock trees). The flow's ``check``
+stage passes.
+
+Own measurements
+----------------
+
+``scripts/clock_tree.py`` and ``scripts/flat_timing.py`` on both routed
+levels:
+
+==============================================  ============  ===========
+figure                                          measured      budget
+==============================================  ============  ===========
+insertion delay, top pin to any flop, SS        505.2 ps      600 ps
+port registers of both levels, spread, SS       133.8 ps      100 ps
+flat setup, worst, ``func_25g`` SS              +3.5 ps       0
+flat hold, functional modes, FF                 -12.9 ps      0
+flat hold, ``shift``, SS / FF                   -9.0 / -14.6  0
+flat hold across the hierarchy, worst           +12.1 ps      0
+==============================================  ============  ===========
+
+Every chain handover and slice port meets hold in the flat shift run
+(paths across the hierarchy +177.2 ps at SS and +89.0 ps at FF), which the
+top's shift constraints rely on, since the slices' views carry no scan
+arcs. The latest port registers are the top's ``u_lms/coef_value_reg``,
+which feed the slices' coefficient pins; the port-register move of the
+clock stage looked at the top's own ports alone. The scan shift passed
+through 8 chains, the four-state reset simulation found no unknown
+control output, and the rate switch kept every phase at or above 467 ps
+at SS and 477 ps at FF, within 4.0 ``rx_slow`` cycles.
+
+Next steps
+----------
+
+Put the AHB pins beside the MAC pins, so that the AHB outputs need no
+wire-buffer chain. Keep the long-wire repair off the constant test nets,
+or build their trees in that repair too. Give the hold repair after the
+global route more margin than the routed wires take back (20 ps), and
+count the registers that face the slices in the port-register move. Give
+the top's ``scan_out`` pins a budget from the slices' scan-out in shift.

@@ -14,28 +14,36 @@ SRAMs and an AHB-Lite slave.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed with no router
-violation, streamed to GDS and have had a whole sign-off run in `func_25g`,
-`func_12g5` and `shift`, recorded in `runs/signoff.csv`; every miss stands in
-`signoff/pending` with its figures. The slice's run passed 25 checks and
-missed one (electrical, at two pins that its own ECO made). The top's run
-ended `SIGNOFF OPEN`: 24 checks passed (DRC, LVS, routing, IR drop, power,
-equivalence, gate-level simulation, crossings, SDC among them) and slack,
-clocks, electrical, constrained and levels are open (run `top_route`,
-second pass).
+The design is **not signed off**. This pass rebuilt both levels from their
+placement repair with ports buffered first, spare cells, hold repair in
+every mode, the clock muxes placed beside the clock pins, the MAC pins
+moved, and an ECO stage that swaps the cells of short setup paths to SLVT.
+Both levels are routed with no router violation, streamed to GDS and had a
+whole sign-off run in `func_25g`, `func_12g5` and `shift` (runs
+`slice_closure` and `top_closure`, recorded in `runs/signoff.csv`). Every
+miss stands in `signoff/pending` with its figure and cause.
 
-The layout figures below come from the build of commit 5e00669 (flow and
-RTL), with the constraints and sign-off configuration of the commit that
-lands them, and the runs named in the table (records in `runs/`). Earlier
-figures of the slice (runs `slice_route`, `slice_signoff`) were measured on
-a database whose wires OpenROAD's extraction had rewritten; run `slice_eco`
-tells how that was found and mended.
+- `eq_slice`: `SIGNOFF OPEN`, 25 checks passed. Slack passes in every mode and corner
+  (setup +3.5 ps at SS in `func_25g`, hold +1.1 ps at FF). Open: slew at
+  three `coef_e6_reg` D pins that port buffers drive from 142 um away
+  (395 ps at SS against 320), and 126 ps of clock slew at TT (against 60)
+  at the reset synchronizer's two flops.
+- `manama_eq`: `SIGNOFF FAIL`, 25 checks passed (DRC, LVS, routing, clocks, IR drop, power, equivalence, gate-level simulation, crossings, SDC, mutants and coverage among them). Setup passes in every mode and corner
+  (+64.3 ps at SS in `func_25g` after the ECO). Open: hold at FF by up to
+  13 ps (53 endpoints into `u_lms/coef_value_reg`) and in shift by up to
+  15 ps (67 endpoints at FF), and levels (the slice is not signed off).
+  Failed, and listed after the run: slew on the `test_mode` net's
+  wire-buffer chain and on the AHB outputs, and the 8 `scan_out` pins,
+  unconstrained in shift behind their new gates.
+
+The figures below come from the build of commit ef9e739 (flow) on the RTL
+of the freeze, with the runs named in the table (records in `runs/`).
+Figures of earlier runs name those runs.
 
 RTL freeze is declared at commit bcaff6c. Later RTL changes need a reason
-from a report, a review or a failing test. The last two changes before the
-freeze came from runs: each slice lane registers its own copy of the delayed
-coefficients (run `slice_clock_tree`), and the clock gate instantiates the
-kit's ICG (run `slice_signoff`). No RTL changed after the freeze.
+from a report, a review or a failing test. No RTL changed after the freeze:
+the review cases S2 to S6 were shown on the design as it stands (design
+review, cases S2 to S6), and none failed.
 
 The first synthesis put every allowed tap count near twice the estimated
 cell count, so the design uses three taps, the value nearest the estimate.
@@ -47,58 +55,64 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | throughput, 25G | 24 symbols a cycle | 24.000 | bench `test=workload` |
 | throughput, 12.5G | 24 symbols a cycle | 24.000 | bench `test=workload +rate=12g5` |
 | latency, ADC word to soft decision | at most 12 cycles | 10 | bench `test=workload` |
+| training loop, error sign to updated coefficient | at most 8 cycles | 4 | bench `test=training` |
 | training convergence (R1) | mean error under a tenth of the first word's | 304 to 14 (0.046) over 400 words | model test, bench `test=training` |
-| setup, slice, routed, with OCV | met in every mode and corner | func_25g +8.5 ps at SS, +179 ps at TT, +227 ps at FF; func_12g5 +82 ps and shift +76 ps at SS | `slice_eco` |
-| hold, slice, routed | met in every mode and corner | +23 / +13 / +3 ps at SS / TT / FF in every mode | `slice_eco` |
-| setup, top, routed | met in every mode and corner | func_25g +26.4 ps at SS, +207 ps at TT, +302 ps at FF; func_12g5 +56 ps and shift +75 ps at SS | `top_route` |
-| hold, top, routed | met in every mode and corner | func +25 / +13 ps at SS / TT and **-28 ps at FF** (18 MAC input paths); **shift -108 / -94 / -86 ps** (113 to 202 endpoints) | `top_route` |
-| slice utilization | 62% | 62.0% at floorplan, 66.7% routed | `slice_eco`, `scripts/check_floorplan.py` |
+| setup, slice, routed, with OCV | met in every mode and corner | func_25g +3.5 ps at SS, +172 ps at TT, +216 ps at FF; func_12g5 +81 ps and shift +69 ps at SS | `slice_closure` |
+| hold, slice, routed | met in every mode and corner | +29.8 / +14.6 / +1.1 ps at SS / TT / FF in every mode | `slice_closure` |
+| setup, top, routed | met in every mode and corner | func_25g +63.6 ps at SS, +253 ps at TT, +306 ps at FF; func_12g5 +44 ps and shift +28 ps at SS (after the ECO; -48.4 ps at SS before it) | `top_closure` |
+| hold, top, routed | met in every mode and corner | +26.9 / +11.7 ps at SS / TT and **-12.9 ps at FF** in the functional modes (53 endpoints); shift **-9.8 / -10.9 / -14.6 ps** at SS / TT / FF (8, 6 and 67 endpoints) | `top_closure` |
+| outline, slice | at most 10,700 um2 | 230.958 x 46.170 um, 10,663 um2 | `slice_closure` |
+| outline, top | at most 58,500 um2, about 3:2 | 293.598 x 197.100 um, 57,868 um2 (1.49 to 1) | `top_closure` |
+| slice utilization | 62% | 62.0% at floorplan, 67.2% routed | `slice_closure`, `scripts/check_floorplan.py` |
 | top channels | at most 10 um | 1.35, 3.51 and 1.35 um, routed | `scripts/check_floorplan.py` |
-| outline | about 3:2 | 289.3 x 194.9 um (1.48 to 1) | `top_placement` |
-| SLVT share | at most 32% of cells | slice 23.2%, top 10.2%, routed | `scripts/slvt_share.py` |
-| insertion delay, slice | at most 350 ps | **390.7 ps** at SS (reset synchronizer), mean 328.2 ps | `scripts/clock_tree.py` |
-| skew, slice | at most 80 ps | 74.2 ps at SS | `scripts/clock_tree.py` |
-| insertion delay, block pin to flop | at most 600 ps | **618.9 ps** at SS (a sequencer register), mean 465.0 ps | `scripts/clock_tree.py` |
-| skew across the hierarchy at port registers | at most 100 ps | **102.8 ps** at SS in func_25g, **130.3 ps** in shift | `scripts/clock_tree.py` |
-| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7 | `slice_eco`, `top_route` |
-| static IR drop | slice 0.5%, top 1.5% | slice 0.24%, top 1.38% | `slice_eco`, `top_route` |
-| power | - | slice 10.81 mW at TT, 2.30 mW of it in the clock tree; top 63.6 mW at TT, of which the SRAMs 55.1 mW as their views state and the top's clock trees 4.0 mW | `slice_eco`, `top_route` |
-| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice and routed top: at most 4.1 cycles; shortest phase 457 ps at SS (the top's own mux, low) and 474 ps at FF | `scripts/rate_switch.py` |
-| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops; routed top: 8 chains through 13 lockup latches; no wrong bit | `scripts/scan_shift.py` |
+| SLVT share | at most 32% of cells | slice 22.8%, top 10.3%, routed | `scripts/slvt_share.py` |
+| insertion delay, slice | at most 350 ps | **363.9 ps** at SS (a gradient register), mean 331.1 ps | `scripts/clock_tree.py` |
+| skew, slice | at most 80 ps | 63.6 ps at SS | `scripts/clock_tree.py` |
+| insertion delay, block pin to flop | at most 600 ps | 505.2 ps at SS (a top rx register), mean 411.7 ps; slices 363.9 ps inside | `scripts/clock_tree.py` |
+| port registers across the hierarchy | within 100 ps | **133.8 ps** at SS in func_25g (the top's `u_lms/coef_value_reg`, which feed the slices) | `scripts/clock_tree.py` |
+| flat timing across both levels | met | setup met in every mode (+3.5 ps at SS in func_25g); hold **-12.9 ps** at FF in the functional modes and **-9.0 / -14.6 ps** at SS / FF in shift, on the top's own paths; paths across the hierarchy keep +12.1 ps and more | `scripts/flat_timing.py` |
+| clock slew at TT | at most 60 ps | slice **126 ps** at the reset synchronizer; top within 60 ps (clocks check passed, port registers within 48 ps of their mean) | `slice_closure`, `top_closure` |
+| hold buffers | a figure of each run | slice 1,099, top 2,392 | `slice_closure`, `top_closure` |
+| spare cells | about 1% of the cells | slice 480 (0.9%), top 210 (1.2% of its own cells) | `slice_closure`, `top_closure` |
+| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7 | `slice_closure`, `top_closure` |
+| static IR drop | slice 0.5%, top 1.5% | slice 0.28%, top 0.73% | `slice_closure`, `top_closure` |
+| power | - | slice 10.87 mW at TT, 2.32 mW of it in the clock tree; top 20.4 mW at TT, of which the SRAMs 11.8 mW as their views state and the top's clock trees 4.1 mW | `slice_closure`, `top_closure` |
+| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice and top: at most 4.0 cycles; shortest phase 467 ps at SS and 477 ps at FF | `scripts/rate_switch.py` |
+| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops; routed top: 8 chains of 2,007 or 2,008 through 13 lockup latches; no wrong bit | `scripts/scan_shift.py` |
 | reset, four-state | no control output unknown | routed slice and routed top: none unknown | `scripts/reset_sim.py` |
-| cells, slice | about 28,000 | 51,165 synthesized, 52,963 routed | `slice_eco` |
-| coverage, lines and branches | 90% | top 98.8% and 97.7%, slice 100% and 100% | `signoff` coverage |
-| mutants | 26 of 30 and 14 of 20 | pass at both levels | `signoff` mutants |
+| cells, slice | about 28,000 | 51,165 synthesized, 53,686 routed | `slice_closure` |
+| coverage, lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | `signoff` coverage |
+| mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20, slice 28 of 30 and 18 of 20 | `signoff` mutants |
 
-Closed in this pass: the slice's routing, DRC and LVS misses (extraction had
-rewritten the saved routes), the slice's shift hold (an exception into the
-reset synchronizer's first stage, argued in the implementation manual, and
-delay cells behind `scan_in`), its reset-synchronizer clock slew and port
-buffers (an ECO on the routed slice), the top's detailed
-route (the SRAMs on the track grid), the top's clock gates balanced by the
-tree builder with trunks of their own to the slices, the top's repair after
-the global route, and the own simulations and measurements across the
-hierarchy on the routed top.
+Closed in this pass: hold repair in every mode (the shift misses of run
+`top_route` at the handshake registers, AHB inputs and `scan_in`, 113 to
+202 endpoints, are down to 67 endpoints of at most 15 ps at FF), the
+slice's `scan_in` slew (the delay cells are gone), the top's `test_mode`
+buffer tree at its pin and the port buffers ahead of every hold buffer,
+the top's `scan_out` pins (gated by `scan_en` beside each pin, so the
+functional modes see constants and the flow's `check` stage passes), the
+top's clock muxes and its port registers (within 40 ps of their mean), the
+block pin to flop insertion across the hierarchy, the top's setup, the
+training-loop figure, the review cases S2 to S6, the top's surviving
+mutant, and the hand-off views of the top as a hard macro.
 
 Open, with figures in `signoff/pending` and the run records:
-- the slice's ECO puts the delay cells behind `scan_in[1]` at the pin, far
-  from chain 1's first flop (577 ps of slew there);
-- the slice's insertion delay (390.7 ps at the reset synchronizer against
-  350 ps), and across the hierarchy 618.9 ps against 600 ps and a port
-  register spread of 102.8 ps (130.3 ps in shift) against 100 ps;
-- the top's hold: 18 MAC input paths at FF, and in shift 113 to 202
-  endpoints, since the flow repairs hold in `func_25g` alone;
-- the top's port register spread (171 ps against 48 ps in its own run) and
-  one clock pin slew of 89 ps at TT;
-- the top's `test_mode` net, unbuffered (1.5 ns of slew), and 13 ports
-  that meet logic beside a hold buffer;
-- the top's `scan_out` pins, which the slices hold low in the functional
-  modes, count as unconstrained, since the slices' timing views carry no
-  logic function (the flow's `check` stage stops on them too);
-- flat timing across the hierarchy (both routed netlists, each copy's
-  SPEF): setup met in every mode (+7.3 ps at SS in `func_25g`), hold missed
-  at FF in the functional modes by 32.0 ps (10.5 ps on paths that cross
-  the hierarchy) and in shift by 103.6 ps at SS (the top's own paths);
+- the slice's slew at three port-fed D pins and its reset synchronizer's
+  clock slew (both were absent from the routing estimates; the previous
+  pass's ECO leaf buffer for the synchronizer was dropped in this pass);
+- the slice's insertion delay, 363.9 ps against 350 ps;
+- the top's hold at FF and in shift (routes longer than the global
+  route's estimate by more than the 10 ps margin), and an ECO hold repair
+  that stopped in its incremental global route;
+- the top's `test_mode` wire-buffer chain and the AHB outputs' slew, the
+  latter since the AHB pins stand about 100 um west of the AHB logic now
+  that the MAC pins hold the east end of the north edge;
+- a preamble that starts after symbol 0 of its first word is outside the
+  specification; the design then trains on noise and writes the worse row
+  back (design review, case S2);
+- staged AHB writes during an rx reset pass while a caught commit's
+  request is still up; the data are right, and the interface description
+  does not settle which behaviour is intended (testbench manual, limits);
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds).
 
