@@ -1,6 +1,20 @@
 Congestion and the buses into the slices
 ========================================
 
+Closure pass
+------------
+
+``make analyses`` on the routed levels of runs ``slice_closure`` and
+``top_closure``: no overflow at either level. M2 to M6 of the slice are
+used 56.8, 30.4, 45.6, 3.1 and 22.6%, and M2 to M7 of the top 22.8, 24.3,
+18.2, 17.2, 13.2 and 8.2%. The 624 bus nets into the slices are at most
+143 um long (``u_slice_3``'s window samples), and their worst slack at SS
+in ``func_25g`` is +371.0 ps for setup and +151.9 ps for hold. The two
+pictures now show this build.
+
+The sections below describe the first run of the analysis, on the build of
+commit d9ad738.
+
 The sample window and the coefficient broadcast are the widest buses of the
 block. Each slice takes a window of 60 bits (10 samples) from the top's
 window registers on its west edge and 96 coefficient bits from the top's

@@ -1,6 +1,26 @@
 Static IR drop across both levels
 =================================
 
+Closure pass
+------------
+
+``make analyses`` on the routed levels of runs ``slice_closure`` and
+``top_closure`` gave, with each SRAM at 3 mW and the top at 58.11 mW:
+
+=====  ==========================  =========  =======  ======
+rail   where                       drop       share    limit
+=====  ==========================  =========  =======  ======
+VDD    top, at ``u_slice_0``        9.212 mV   1.316%   1.5%
+VDD    slice, own                   1.970 mV   0.281%   0.5%
+VDD    slice cell, both levels     11.182 mV   1.597%   2%
+VSS    top, at ``u_slice_0``        9.336 mV   1.334%   1.5%
+VSS    slice, own                   1.930 mV   0.276%   0.5%
+VSS    slice cell, both levels     11.266 mV   1.609%   2%
+=====  ==========================  =========  =======  ======
+
+The sections below describe the first run of the analysis, on the build of
+commit d9ad738.
+
 The specification allows a static drop of 2% per rail, with 3 mW for each
 coefficient SRAM, and the limits files share it out as 1.5% for the top and
 0.5% for the slice. A slice cell sees the top's drop at the slice's supply

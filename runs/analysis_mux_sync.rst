@@ -1,6 +1,17 @@
 Settling time of the clock mux synchronizers
 ============================================
 
+Closure pass
+------------
+
+``make analyses`` on the routed levels of runs ``slice_closure`` and
+``top_closure``: in ``func_25g`` the shortest settling time is 842.0 ps
+(each slice's ``u_fast_select_sync``, from ``hclk`` to ``rx_fast``), and
+the top's own mux synchronizers keep 847.8 ps or more.
+
+The sections below describe the first run of the analysis, on the build of
+commit d9ad738.
+
 Each of the five clock muxes (the top's ``u_clock_mux`` and one in each
 slice) brings ``rate_sel`` into each leg through a two-flop synchronizer, and
 each leg's enable into the other leg through another. The two enable
