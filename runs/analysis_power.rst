@@ -1,6 +1,22 @@
 Power at TT in both rates
 =========================
 
+Closure pass
+------------
+
+``make analyses`` on the routed levels of runs ``slice_closure`` and
+``top_closure`` read the sign-off's power of each level: 10.87 mW for a
+slice and 20.4 mW for the top, whose own cells take 8.61 mW. The script
+takes the top's sign-off figure to hold the four slices and the SRAMs, and
+so derived an SRAM share of -31.67 mW on this build. The sign-off's top
+figure of this run does not hold the slices as that of run ``top_route``
+did, and the script does not yet detect that. Its totals for this build
+are therefore not used, and this analysis stays open until the script
+checks what the sign-off's figure contains.
+
+The sections below describe the first run of the analysis, on the build of
+commit d9ad738.
+
 The block's power is that of the top's own cells, four slices and two
 coefficient SRAMs, which the specification counts at 3 mW each. The
 workload of the top's testbench (``test=workload``, and ``test=workload
