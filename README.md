@@ -153,6 +153,8 @@ the project's own scripts measure it (`make own-checks`).
 | `make ci` | the model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through global placement with its checks, and `signoff run --early` at both levels (about 40 minutes on this machine) |
 | `make` | both levels to GDS, with reports, the slice's timing views and the floorplan checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make check-handoff` | each view checked to exist, LEF pins against the netlist, and each corner's Liberty against the level's own timing |
+| `make analyses` | the specification's analyses (IR drop across the levels, buses, mux synchronizers, power, fixed loops) on the built levels |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` on each level and the project's own checks |
 | `make own-checks` | the project's own checks on the built results |
 | `bash scripts/run_bench.sh 3 4 5 6 7` | the bench at every allowed `LINEAR_TAPS` |
