@@ -1,6 +1,16 @@
 Datapath latency and training loop from the bench
 =================================================
 
+Closure pass
+------------
+
+``make analyses`` on the closure build read the datapath latency of 10
+cycles (limit 12) from ``test=workload`` at both rates and the training
+loop of 4 cycles (limit 8) from ``test=training``, and passed.
+
+The sections below describe the first run of the analysis, on the build of
+commit d9ad738.
+
 The datapath from an ADC word to its soft decisions must take at most 12
 cycles, and an error must reach the coefficient that it updates within 8
 cycles. Both loops are fixed by the architecture, and the top's testbench

@@ -5,14 +5,23 @@ Closure pass
 ------------
 
 ``make analyses`` on the routed levels of runs ``slice_closure`` and
-``top_closure`` read the sign-off's power of each level: 10.87 mW for a
-slice and 20.4 mW for the top, whose own cells take 8.61 mW. The script
-takes the top's sign-off figure to hold the four slices and the SRAMs, and
-so derived an SRAM share of -31.67 mW on this build. The sign-off's top
-figure of this run does not hold the slices as that of run ``top_route``
-did, and the script does not yet detect that. Its totals for this build
-are therefore not used, and this analysis stays open until the script
-checks what the sign-off's figure contains.
+``top_closure``, at TT, with both SRAMs at 3 mW each:
+
+=============  =================  ==========  ==========  =======
+mode           source             total       clock       share
+=============  =================  ==========  ==========  =======
+``func_25g``   sign-off           58.1 mW     13.4 mW     23.0%
+``func_12g5``  scaled sign-off    32.9 mW     7.1 mW      21.6%
+=============  =================  ==========  ==========  =======
+
+Each slice takes 10.87 mW (2.32 mW in its clock tree) and the top's own
+cells 8.61 mW (4.07 mW in its clock trees) in ``func_25g``. The script's
+line on the SRAMs' share of the top's sign-off power read -31.67 mW on this
+build: it takes that figure to hold the four slices, as the figure of run
+``top_route`` did, while this run's holds the SRAM views alone (11.8 mW).
+The totals above are built from each level's own figure and do not use
+that line, which stays wrong until the script checks what the sign-off's
+figure contains.
 
 The sections below describe the first run of the analysis, on the build of
 commit d9ad738.

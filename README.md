@@ -113,10 +113,10 @@ Open, with figures in `signoff/pending` and the run records:
 - staged AHB writes during an rx reset pass while a caught commit's
   request is still up; the data are right, and the interface description
   does not settle which behaviour is intended (testbench manual, limits);
-- the power analysis by level (`make analysis-power`) took the top's
-  sign-off power of this build to hold the slices, which it does not, and
-  derived a negative SRAM share; its totals are not used (record
-  `analysis_power`);
+- the power analysis's line on the SRAMs' share of the top's sign-off
+  power reads negative on this build, since it takes that figure to hold
+  the slices; its totals (58.1 mW at 25G, 23% in the clock trees) do not
+  use that line (record `analysis_power`);
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds).
 
