@@ -49,3 +49,10 @@ set_false_path -hold -from [get_clocks rx_slow] -to [get_clocks scan_clk]
 # slice outputs on the fast leg
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks rx_fast] -to [get_clocks scan_clk]
 set_false_path -hold -from [get_clocks rx_fast] -to [get_clocks scan_clk]
+
+# scan outputs
+# each scan_out passes the slice's last chain flop, which the slice's own
+# shift sign-off times up to its scan_out pin. the slice's view has no arc
+# there, so the path starts at the slice pin, and the AND gate on scan_en
+# and the port buffer after it get 1 ns ahead of the tester's half period
+set_max_delay 6000 -from [get_pins {u_slice_*/scan_out[*]}] -to [get_ports {scan_out[*]}]

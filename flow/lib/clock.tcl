@@ -376,6 +376,7 @@ if {[setup_value clock_port_limit] ne ""} {
   }
   # the test pins, held in every mode, time no port path
   set held [concat [setup_value port_constants] $scan_enable_port]
+  set clock_ports_of_blocks [setup_value clock_block_pins]
   set inputs {}
   foreach port [all_inputs] {
     set name [get_full_name $port]
@@ -384,6 +385,35 @@ if {[setup_value clock_port_limit] ne ""} {
     }
   }
   set ends [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]]
+  # the registers that face the blocks' data pins are port registers too,
+  # since the blocks' port budgets count from the same mean
+  set block_inputs {}
+  set block_outputs {}
+  foreach block [setup_value clock_blocks] {
+    foreach pin [get_pins $block/*] {
+      # supply pins have no timing vertex
+      if {[$pin vertices] eq ""} {
+        continue
+      }
+      set port [get_property $pin lib_pin_name]
+      regsub {\[.*} $port {} base
+      if {$base in [concat $clock_ports_of_blocks $held scan_in scan_out]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend block_inputs $pin
+      } else {
+        lappend block_outputs $pin
+      }
+    }
+  }
+  if {[llength $block_inputs] > 0} {
+    lappend ends {*}[get_fanin -to $block_inputs -flat -startpoints_only]
+  }
+  if {[llength $block_outputs] > 0} {
+    lappend ends {*}[get_fanout -from $block_outputs -flat -endpoints_only]
+  }
+  puts "block data pins facing the level's registers: [llength $block_inputs] in, [llength $block_outputs] out"
   set facing [dict create]
   foreach pin $ends {
     if {[$pin is_top_level_port] || [on_macro $pin]} {

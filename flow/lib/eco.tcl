@@ -23,6 +23,15 @@ proc touch_net {net} {
   }
 }
 
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "eco: net [$net getName] has no driving cell"
+}
+
 proc touch_inst {inst} {
   foreach iterm [$inst getITerms] {
     touch_net [$iterm getNet]
@@ -37,11 +46,20 @@ source $::env(FLOW_LIB)/ports.tcl
 # the wires of the database it measures
 set swapped 0
 set swapped_insts {}
-if {[setup_value eco_vt_swap_margin] ne ""} {
+set slew_pins {}
+if {[setup_value eco_vt_swap_margin] ne "" || [setup_value eco_slew_fraction] ne ""} {
   set ::env(ECO_PATH_CELLS) $build/scratch/eco_path_cells.txt
-  file delete $::env(ECO_PATH_CELLS)
+  set ::env(ECO_SLEW_PINS) $build/scratch/eco_slew_pins.txt
+  file delete $::env(ECO_PATH_CELLS) $::env(ECO_SLEW_PINS)
   exec openroad -no_init -no_splash -exit -threads $::env(FLOW_THREADS) \
     $::env(FLOW_LIB)/eco_paths.tcl >@ stdout 2>@ stderr
+  if {[setup_value eco_slew_fraction] ne ""} {
+    set handle [open $::env(ECO_SLEW_PINS)]
+    set slew_pins [split [string trim [read $handle]] \n]
+    close $handle
+  }
+}
+if {[setup_value eco_vt_swap_margin] ne ""} {
   set handle [open $::env(ECO_PATH_CELLS)]
   set listed [split [string trim [read $handle]] \n]
   close $handle
@@ -78,8 +96,10 @@ foreach inst $swapped_insts {
 global_route -start_incremental
 
 # register clock pins that sit far from the leaf buffer that drives them.
-# each group gets one leaf buffer at its centre, on the leaf net of its first
-# pin, so that its registers are clocked together
+# each group gets one leaf buffer on the leaf net of its first pin, so that
+# its registers are clocked together. the buffer stands halfway between the
+# leaf's driver and the group: at the group, the long wire ahead of it made
+# it 80 ps slower at FF and cost hold on the group's scan input
 set clock_buffers 0
 foreach group [setup_value eco_clock_groups] {
   set first [sta::sta_to_db_pin [get_pins [lindex $group 0]]]
@@ -97,11 +117,62 @@ foreach group [setup_value eco_clock_groups] {
       $iterm connect $leaf
     }
   }
-  set location [inside_core [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]]
+  set driver [net_driver_iterm $leaf]
+  lassign [iterm_point $driver] dx dy
+  set n [llength $group]
+  set location [inside_core [list [expr {($dx + $x / $n) / 2}] [expr {($dy + $y / $n) / 2}]]]
   insert_buffer -load_pins [get_pins $group] -buffer_cell $eco_clock_buffer_cell \
     -location $location -buffer_name eco_clock_buffer -net_name eco_clock_net
   puts "clock leaf buffer on [$leaf getName] for [llength $group] pins at $location"
   incr clock_buffers
+}
+
+# a signal net whose extracted slew comes near the limit at a load gets a
+# repeater halfway between its driver and those loads, which then hang on
+# the repeater. clock nets are left to the clock groups above
+set repeaters 0
+set slew_nets [dict create]
+foreach item $slew_pins {
+  if {$item eq ""} {
+    continue
+  }
+  lassign $item name slew
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "eco: no pin $name"
+  }
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} {
+    puts "eco: $name is on [$net getSigType] net [$net getName], left alone"
+    continue
+  }
+  dict lappend slew_nets [$net getName] [list $iterm $name]
+}
+dict for {name loads} $slew_nets {
+  set net [$block findNet $name]
+  set driver [net_driver_iterm $net]
+  lassign [iterm_point $driver] dx dy
+  set x 0
+  set y 0
+  set load_pins {}
+  foreach load $loads {
+    lassign $load iterm pin_name
+    lassign [iterm_point $iterm] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    lappend load_pins [get_pins $pin_name]
+  }
+  set n [llength $loads]
+  set location [inside_core [list [expr {($dx + $x / $n) / 2}] [expr {($dy + $y / $n) / 2}]]]
+  touch_net $net
+  insert_buffer -load_pins $load_pins -buffer_cell $eco_slew_buffer_cell \
+    -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net
+  puts "repeater on $name for $n loads at $location"
+  incr repeaters
 }
 
 # the new cells alone are legalized: every placed cell is locked meanwhile
@@ -156,6 +227,7 @@ if {$open > 0} {
 set handle [open $reports/eco.txt w]
 puts $handle "new_cells [llength $added]"
 puts $handle "swapped_to_slvt $swapped"
+puts $handle "slew_repeaters $repeaters"
 puts $handle "nets_routed [dict size $touched]"
 puts $handle "violations $violations"
 close $handle

@@ -260,7 +260,7 @@ class Runner:
         if stage not in level.stages:
             sys.exit(f"{level.name}: no stage {stage} (stages: {' '.join(level.stages)})")
         for block in level.setup.get("blocks", "").split():
-            if stage != "synth":
+            if stage != "synth" and not self.args.blocks_as_built:
                 self.run(self.level(block), "abstract")
         parent = level.upstream(stage)
         if parent:
@@ -352,6 +352,8 @@ def main():
     parser.add_argument("--restamp", action="store_true",
                         help="take the named stages' present outputs as made from the present inputs, "
                              "after an edit that cannot change them")
+    parser.add_argument("--blocks-as-built", action="store_true",
+                        help="take the blocks' views as they stand, while a block's own run goes on")
     parser.add_argument("--block-after", help="stage whose database the blocks' views are written from")
     args = parser.parse_args()
     runner = Runner(args)

@@ -40,9 +40,23 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 # where the level asks for it
 if {[setup_value groute_repair] ne "0"} {
   global_route -start_incremental
+  # the wire repair would otherwise string buffers along the test pins'
+  # nets, which it sees as constants, and leave their slew unrepaired
+  set constants [get_ports -quiet [setup_value groute_repair_constants]]
+  if {[llength $constants] > 0} {
+    unset_case_analysis $constants
+  }
   repair_design -slew_margin 10 -cap_margin 10 {*}[setup_value groute_repair_design_args]
+  if {[llength $constants] > 0} {
+    set_case_analysis 0 $constants
+  }
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}[setup_value groute_repair_args]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+  # the routed wires take back part of the estimate's hold margin
+  set margin [setup_value groute_hold_margin]
+  if {$margin eq ""} {
+    set margin $hold_margin
+  }
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 30
   detailed_placement -max_displacement $clock_max_displacement
   global_route -end_incremental -congestion_report_file ${prefix}_congestion_repair.rpt
   estimate_parasitics -global_routing

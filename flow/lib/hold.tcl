@@ -26,7 +26,11 @@ if {$routed} {
   set setup_args [setup_value groute_repair_args]
 }
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffer_removal {*}$setup_args
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set margin $hold_margin
+if {$routed && [setup_value groute_hold_margin] ne ""} {
+  set margin $groute_hold_margin
+}
+repair_timing -hold -hold_margin $margin -max_buffer_percent 30
 detailed_placement -max_displacement $clock_max_displacement
 if {$routed} {
   global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt

@@ -151,6 +151,10 @@ set route_adjustment 0.25
 set groute_repair 1
 set groute_repair_args -skip_buffering
 set groute_repair_design_args {-max_wire_length 1000}
+set groute_repair_constants {test_mode}
+# the routed top took back up to 23 ps of the estimate's hold margin on
+# paths into the LMS coefficient registers
+set groute_hold_margin 25.0
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
@@ -158,6 +162,11 @@ set handoff_corners {func_25g func_12g5 shift}
 # the eco stage moves the cells of paths within 15 ps of a setup miss on the
 # extracted routes to SLVT
 set eco_vt_swap_margin 15.0
+# and puts a repeater halfway along a signal net whose slew comes within
+# 10% of the libraries' 320 ps limit at SS
+set eco_slew_limit 320.0
+set eco_slew_fraction 0.9
+set eco_slew_buffer_cell BUFx4_ASAP7_75t_R
 
 # threads of the routing stages, and of the stages up to the scan chains
 set route_threads 10
