@@ -32,6 +32,32 @@ proc net_driver_iterm {net} {
   error "eco: net [$net getName] has no driving cell"
 }
 
+# a macro's pin lies far from the instance's centre
+proc pin_point {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [iterm_point $iterm]
+}
+
+proc on_block {x y} {
+  set clearance [ord::microns_to_dbu 3.0]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [$box xMin] - $clearance && $x < [$box xMax] + $clearance &&
+        $y > [$box yMin] - $clearance && $y < [$box yMax] + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc touch_inst {inst} {
   foreach iterm [$inst getITerms] {
     touch_net [$iterm getNet]
@@ -155,19 +181,33 @@ foreach item $slew_pins {
 dict for {name loads} $slew_nets {
   set net [$block findNet $name]
   set driver [net_driver_iterm $net]
-  lassign [iterm_point $driver] dx dy
+  lassign [pin_point $driver] dx dy
   set x 0
   set y 0
   set load_pins {}
   foreach load $loads {
     lassign $load iterm pin_name
-    lassign [iterm_point $iterm] px py
+    lassign [pin_point $iterm] px py
     set x [expr {$x + $px}]
     set y [expr {$y + $py}]
     lappend load_pins [get_pins $pin_name]
   }
   set n [llength $loads]
-  set location [inside_core [list [expr {($dx + $x / $n) / 2}] [expr {($dy + $y / $n) / 2}]]]
+  # halfway, or the nearest point off the macros along the way, whose rows
+  # the legalizer would otherwise crowd beside them
+  set location ""
+  foreach share {0.5 0.4 0.6 0.3 0.7 0.2 0.8 0.1 0.9 0.0 1.0} {
+    set px [expr {int($dx + $share * ($x / $n - $dx))}]
+    set py [expr {int($dy + $share * ($y / $n - $dy))}]
+    if {![on_block $px $py]} {
+      set location [inside_core [list $px $py]]
+      break
+    }
+  }
+  if {$location eq ""} {
+    puts "eco: no place off the macros for a repeater on $name, left as it is"
+    continue
+  }
   touch_net $net
   insert_buffer -load_pins $load_pins -buffer_cell $eco_slew_buffer_cell \
     -location $location -buffer_name eco_slew_buffer -net_name eco_slew_net
@@ -202,6 +242,20 @@ dict for {name net} $touched {
 }
 puts "eco: [llength $added] new cells, [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# an incremental detailed route on the top stopped twice with DRT-1231 on a
+# scan enable pin of a net that the eco had not touched. where the level
+# asks for it, every wire goes and the router routes all nets again on the
+# kept guides
+if {[setup_value eco_reroute_all] eq "1"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets cleared for a whole detailed route"
+}
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $reports/eco_drc.rpt -or_seed 1 -verbose 1
   set violations [detailed_route_num_drvs]

@@ -167,6 +167,7 @@ set eco_vt_swap_margin 15.0
 set eco_slew_limit 320.0
 set eco_slew_fraction 0.9
 set eco_slew_buffer_cell BUFx4_ASAP7_75t_R
+set eco_reroute_all 1
 
 # threads of the routing stages, and of the stages up to the scan chains
 set route_threads 10
