@@ -64,9 +64,9 @@ edge   pins, in order                                                       laye
 west   ``adc_sample`` beside the slice that takes each symbol, symbol 0 to   M4
        the north. ``rx_fast``, ``rx_slow``, ``scan_clk``, ``rx_rst_n`` and
        ``adc_burst`` together at the middle of the edge
-north  ``hclk``, ``hresetn`` and the ``ahb_*`` pins, west of the SRAMs,     M5
-       then ``mac_burst_start``, ``mac_onu_id`` and ``mac_preamble_len``
-       at the east end, beside the SRAMs
+north  ``mac_burst_start``, ``mac_onu_id`` and ``mac_preamble_len``,        M5
+       then ``hclk``, ``hresetn`` and the ``ahb_*`` pins, together at
+       the east end west of the SRAMs (x = 225.6 to 239.4 um)
 east   ``ldpc_soft`` in symbol order from the north, then ``ldpc_valid``,   M4
        south of the SRAMs
 south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                M5
@@ -126,9 +126,9 @@ meets the rx clocks only through two-flop synchronizers and handshakes.
 
 The Liberty gives the insertion delay of each clock pin as clock tree path
 arcs, to which the chip balances its tree. The mean arrival at the top's own
-rx registers, from an ideal edge at the pin, is 375.0 ps at SS, 302.3 ps at
-TT and 264.7 ps at FF (abstract stage on the routed database of run
-``top_closure``, ``manama_eq_CORNER_latency.txt``).
+rx registers, from an ideal edge at the pin, is 353.7 ps at SS, 283.2 ps at
+TT and 246.6 ps at FF (abstract stage on the routed database of run
+``top_repair``, ``manama_eq_CORNER_latency.txt``).
 
 Port budgets
 ------------
@@ -340,36 +340,38 @@ exited with 1. With the library inside the copy renamed to
 Sign-off figures
 ----------------
 
-The figures in this section and the next are those of the closure pass
-(runs ``slice_closure`` and ``top_closure``, flow of commit ef9e739 on the
-RTL of the freeze) and of their whole sign-off runs.
+The figures in this section and the next are those of the repair pass
+(runs ``slice_repair``, flow of commit 2e3e0bc, and ``top_repair``, flow of
+commit b779be1 with its first ECO, on the RTL of the freeze) and of their
+whole sign-off runs.
 
-``signoff run`` on the routed top ended ``SIGNOFF FAIL`` with 25 checks passed (DRC, LVS, routing, clocks, IR drop, power, equivalence, gate-level simulation, crossings, SDC, mutants and coverage among them), electrical and constrained failed, and slack and levels open. The slice's own
-run ended ``SIGNOFF OPEN`` with 25 checks passed and clocks and electrical
-open.
+The slice's run ended ``SIGNOFF PASS`` with 27 checks passed.
+``signoff run`` on the routed top ended ``SIGNOFF FAIL`` with 26 checks
+passed (slack, DRC, LVS, routing, IR drop, power, constraints, equivalence,
+gate-level simulation, crossings, SDC, mutants and coverage among them).
+Clocks failed on port skew, levels on a pending row left from before the
+slice's run had ended, and electrical is open.
 
 =================================  ===========  ===========  ===========
 figure                             SS           TT           FF
 =================================  ===========  ===========  ===========
-setup slack, ``func_25g``          +63.6 ps     +252.7 ps    +305.8 ps
-setup slack, ``func_12g5``         +44.1 ps     +251.3 ps    +348.0 ps
-setup slack, ``shift``             +28.4 ps     +70.9 ps     +95.1 ps
-hold slack, functional modes       +26.9 ps     +11.7 ps     -12.9 ps
-hold slack, ``shift``              -9.8 ps      -10.9 ps     -14.6 ps
+setup slack, ``func_25g``          +37.9 ps     +238.8 ps    +297.5 ps
+setup slack, ``func_12g5``         +150.6 ps    +324.1 ps    +349.8 ps
+setup slack, ``shift``             +37.6 ps     +84.1 ps     +109.8 ps
+hold slack, every mode             +47.5 ps     +29.0 ps     +7.8 ps
 =================================  ===========  ===========  ===========
 
 ==================================  =========================================
 figure                              value
 ==================================  =========================================
-static IR drop                      0.73% (5.1 mV), limit 1.5%
-power at TT                         20.4 mW, of which 11.8 mW in the SRAMs
-                                    (estimate, from their typical views) and
-                                    4.1 mW in the top's clock trees
+static IR drop                      1.38% (9.7 mV), limit 1.5%, at slice 0
+power at TT                         64.0 mW with the four slices at their
+                                    own run's power (10.87 mW each)
 rate switch                         at most 4.0 ``rx_slow`` cycles, shortest
                                     phase 467 ps at SS and 477 ps at FF
 scan shift                          8 chains of 2,007 or 2,008 flops through
                                     13 lockup latches, no wrong bit
-insertion delay, pin to flop        505.2 ps at SS (limit 600 ps)
+insertion delay, pin to flop        452.3 ps at SS (limit 600 ps)
 ==================================  =========================================
 
 Known limitations
@@ -379,20 +381,13 @@ The block is not signed off. The misses of the sign-off and of the
 project's own measurements stand with their figures in
 ``signoff/pending``.
 
-* Hold misses at FF by up to 13 ps on 53 endpoints into
-  ``u_lms/coef_value_reg``, and in ``shift`` by up to 15 ps on 67 endpoints
-  at FF (AHB snapshot registers and address inputs).
-* The ``test_mode`` net carries a chain of wire buffers from the long-wire
-  repair after the global route, with up to 2.35 ns of slew at SS, and the
-  AHB outputs reach up to 437 ps of slew through their wire-buffer chains,
-  since the AHB pins stand about 100 um west of the AHB logic.
-* In ``shift`` the 8 ``scan_out`` pins count as unconstrained, since the
-  slices' timing views carry no scan arcs.
-* The slice misses slew at three port-fed D pins (395 ps at SS) and clock
-  slew at its reset synchronizer (126 ps at TT). Its insertion delay is
-  363.9 ps against 350 ps.
-* The port registers of both levels spread 133.8 ps at SS against 100 ps,
-  the latest being the top's ``u_lms/coef_value_reg``.
+* The port registers on ``rx_fast`` spread 49.0 ps from their mean at SS
+  against 48.2 ps (16 of 288), so an input budget can be short by up to
+  0.8 ps.
+* Two ``cfg_target`` drivers beside the slices reach 379 and 325 ps of
+  slew at SS (limit 320). ``cfg_target`` is static while traffic runs.
+* The slice's insertion delay is 363.9 ps against 350 ps.
+* The top holds 5,187 hold buffers.
 * The Liberty carries no scan arcs, so the chip times shift by the budgets
   above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view

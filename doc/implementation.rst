@@ -50,9 +50,10 @@ clock_hold      hold repair in ``shift``, ``func_12g5`` and ``func_25g``,
 groute          global route, then repair against the routed estimate
 groute_hold     hold repair of each mode again, on the routed estimate
 route           detailed route
-eco             cells of paths within 15 ps of a setup miss on the
-                extracted routes swapped to SLVT (top), and leaf buffers
-                for listed clock pins with their nets routed again
+eco             on the extracted routes, cells of paths within 15 ps of
+                a setup miss swapped to SLVT (top), a repeater on each
+                net within 10% of the slew limit, and leaf buffers for
+                listed clock pins, with the changed nets routed again
 final           filler and decap cells, extraction, netlist, SPEF, DEF
 report          timing, cell counts, routability estimate and a picture
 abstract        LEF of the slice, Liberty at SS, TT and FF, one session each
@@ -70,7 +71,8 @@ session on the database of the one before: ``shift`` first, where the rx
 and hclk registers share ``scan_clk``, then ``func_12g5``, then
 ``func_25g``, whose setup binds. Each session repairs setup without
 removing buffers, so that the hold buffers of an earlier mode stay, then
-repairs hold with a margin of 10 ps at both corners. ``report``,
+repairs hold at both corners with a margin of 10 ps (25 ps after the top's
+global route, whose routed wires took back up to 23 ps). ``report``,
 ``abstract`` and ``handoff`` load one corner. The thread count of each stage is pinned in the
 setup (8, and 10 for ``route`` and ``eco``).
 
@@ -266,20 +268,23 @@ west   ``adc_sample`` beside the slice that takes each symbol, symbol 0   M4
        to the north. ``rx_fast``, ``rx_slow``, ``scan_clk``,
        ``rx_rst_n`` and ``adc_burst`` in the channel between slices 1
        and 2, at the middle of the edge
-north  ``hclk``, ``hresetn`` and ``ahb_*``, west of the SRAMs, and       M5
-       ``mac_*`` at the east end, above the column between the slices
-       and the SRAMs
+north  ``mac_*``, then ``hclk``, ``hresetn`` and ``ahb_*``, from x =    M5
+       225.6 to 239.4 um, above the column between the slices and the
+       SRAMs
 east   ``ldpc_soft`` in symbol order from the north, then ``ldpc_valid``  M4
        south of the SRAMs
 south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``              M5
 =====  =================================================================  =====
 
-The MAC pins stand at the east end of the north edge, within 12 um of the
-slices' east edge. Spread along the edge, they drew the MAC input registers
-into the narrow strip above ``u_slice_0``, where the clock tree reached them
-through long leaf wires: those registers were clocked up to 100 ps after
-the mean of the port registers, their inputs needed up to 20 hold buffers,
-and the same paths then missed setup by 38 ps at the global route.
+The MAC and AHB pins stand together at the east end of the north edge,
+above the column between the slices and the SRAMs, where the sequencer and
+the AHB slave are placed south of the SRAMs. Spread along the edge, the MAC
+pins drew their input registers into the narrow strip above ``u_slice_0``,
+where the clock tree reached them through long leaf wires: those registers
+were clocked up to 100 ps after the mean of the port registers, and their
+inputs needed up to 20 hold buffers. With the AHB pins 100 um west of the
+MAC pins, the AHB outputs needed chains of ten wire buffers each and missed
+setup by 881 ps before the global route's repair.
 
 The top routes its signals on M2 to M7 and keeps M8 and M9 for power.
 
@@ -557,16 +562,27 @@ before its global route, so that the router takes them with the rest.
 ``route`` runs the detailed router on the saved guides and writes the count
 of its violations.
 
-``eco`` is an engineering change on the routed database. It puts a BUFx2
-beside each port that switches and meets logic with no buffer or inverter on
-its net (an output driven by a register counts as buffered by it), and gives
-the register clock pins that a level lists a BUFx4 leaf buffer of their own
-at their centre, one for each leaf net they share. Every cell already placed
-is locked while the new cells are legalized, and only the nets whose pins
+``eco`` is an engineering change on the routed database. A session of its
+own extracts the routes and lists two kinds of work: the cells of paths
+within 15 ps of a setup miss at SS (top only), which move to their SLVT
+twins with the same footprint and pins, and the signal pins whose slew comes
+within 10% of the libraries' 320 ps limit at SS. Each such net gets a BUFx4
+repeater halfway between its driver and those loads, or at the nearest
+point along that line that stands 3 um off every macro. Where the whole
+line lies beside a macro, as with the top's ``cfg_target`` bits along the
+slices' east edges, the driver moves to its SLVT twin instead. The register clock
+pins that a level lists share one leaf buffer, which stands halfway between
+their leaf's driver and them. On the slice that is the reset synchronizer,
+which stands at the west edge beside its reset pin while the other
+registers of its leaf stand 150 um east. Placed at the two flops, the
+buffer came 80 ps later at FF behind the long wire ahead of it and cost the
+synchronizer's scan input 16.8 ps of hold. Every cell already placed is
+locked while the new cells are legalized, and only the nets whose pins
 changed lose their wires before an incremental global route and a detailed
-route. On the slice this buffers ``rate_sel``, ``rx_rst_n``, ``scan_in`` and
-``scan_out``, and gives each of the reset synchronizer's two flops, which sat
-at the end of a long leaf wire, a leaf buffer.
+route. On the top the incremental detailed route stopped twice with
+DRT-1231 on a scan enable pin of a net that the ECO had not touched, so
+the top's ECO clears every wire after the incremental global route and
+routes all nets again on the kept guides (38 minutes on 10 threads).
 
 OpenROAD's parasitic extraction rewrites the wires that it measures (its
 issue "extract_parasitics corrupts the routing it measures"). A slice
@@ -605,18 +621,13 @@ Open items
 ----------
 
 Each open item stands in ``signoff/pending`` with its figures and cause,
-and the records ``slice_closure`` and ``top_closure`` tell how each was
-found. In the slice, three port buffers at the east edge drive
-``coef_e6_reg`` D pins up to 142 um away (395 ps of slew after routing,
-which the estimates before routing did not show), and the reset
-synchronizer's two flops sit at the end of a long leaf (126 ps of clock
-slew at TT), since the closure pass dropped the ECO's leaf buffer for
-them. The slice's insertion delay is 363.9 ps against 350 ps. At the top,
-hold misses at FF by up to 13 ps on paths into ``u_lms/coef_value_reg``
-and in shift by up to 15 ps at the AHB snapshot registers and address
-inputs, because the routed wires fall short of the global route's estimate
-by more than the 10 ps hold margin. The top's ``test_mode`` net carries a
-chain of wire buffers from the long-wire repair after the global route,
-which sees the net as a constant, and the AHB outputs, whose pins stand
-about 100 um west of the AHB logic since the MAC pins took the east end of
-the north edge, reach 437 ps of slew through their wire-buffer chains.
+and the records ``slice_repair`` and ``top_repair`` tell how each was
+found. The slice is signed off. Its insertion delay, a figure of the
+project's own, is 363.9 ps against 350 ps. At the top, the port registers
+on ``rx_fast`` spread 49.0 ps from their mean at SS against 48.2 ps,
+because the clock stage now counts the registers that face the slices and
+moved 2 late registers where it had moved 15. Two ``cfg_target`` drivers
+reach 379 and 325 ps of slew at SS. The ECO stage's SLVT swap for such
+drivers cleared both in the flow's extraction and has had no sign-off run.
+The 25 ps of hold margin after the top's global route brought the top's
+hold buffers to 5,187.

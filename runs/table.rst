@@ -36,13 +36,19 @@ top, closure pass, MAC pins at east end    clock         +90.8     0         +29
 top, closure pass, MAC pins at east end    groute        -48.6     -114.4    +31.1      0         not run    -
 top, closure pass, before the ECO          final         -48.4     -48.4     +26.9      0         not run    2,607
 top, closure pass, after the ECO           final         +64.3     0         +26.9      0         0          2,607
+slice, repair pass, after the ECO          final         +3.5      0         +29.9      0         0          6,965
+top, repair pass, AHB pins by MAC pins     clock         +18.0     0         +31.3      -         not run    -
+top, repair pass, AHB pins by MAC pins     groute        +8.3      0         +43.0      0         not run    -
+top, repair pass, after the ECO            final         +37.9     0         +47.5      0         0          2,741
 =========================================  ============  ========  ========  =========  ========  =========  ==========
 
 The records of the runs that decided something are the synthesis sweep, the
 slice placement, the top placement, the slice clock tree, the slice route,
 the slice sign-off, the slice's ECO, the top clock tree and route, and the
-closure pass of each level (``slice_closure``, ``top_closure``). The
-closure rows count hold buffers as a figure of their own: 1,099 in the
-routed slice and 2,392 in the routed top. The
+closure pass of each level (``slice_closure``, ``top_closure``) and the
+repair pass (``slice_repair``, ``top_repair``). The closure rows count hold
+buffers as a figure of their own: 1,099 in the routed slice and 2,392 in
+the routed top of the closure pass, and 5,187 in the top of the repair
+pass. The
 top's routed row is the flow's own report on the extracted routes; the
 sign-off figures of both levels stand in runs/signoff.csv.

@@ -10,35 +10,38 @@ holds the sample window, a sign-error LMS engine that trains on each burst's
 preamble, the burst sequencer, a per-ONU coefficient store of two 256x128
 SRAMs and an AHB-Lite slave.
 
-![routed manama_eq, run top_route](runs/top_route_final.png)
+![routed manama_eq, run top_repair](runs/top_repair.png)
 
 ## Status
 
-The design is **not signed off**. This pass rebuilt both levels from their
-placement repair with ports buffered first, spare cells, hold repair in
-every mode, the clock muxes placed beside the clock pins, the MAC pins
-moved, and an ECO stage that swaps the cells of short setup paths to SLVT.
-Both levels are routed with no router violation, streamed to GDS and had a
-whole sign-off run in `func_25g`, `func_12g5` and `shift` (runs
-`slice_closure` and `top_closure`, recorded in `runs/signoff.csv`). Every
-miss stands in `signoff/pending` with its figure and cause.
+`eq_slice` is **signed off**: its whole sign-off run ended `SIGNOFF PASS`
+(27 checks passed, run `slice_repair`, built by the flow of commit
+2e3e0bc). The top `manama_eq` is **not signed off**. Its whole run
+(run `top_repair`, flow of commit b779be1) ended `SIGNOFF FAIL` with 26
+checks passed, setup and hold among them in every mode and corner. Both
+levels are recorded in `runs/signoff.csv`, and every miss stands in
+`signoff/pending` with its figure and cause.
 
-- `eq_slice`: `SIGNOFF OPEN`, 25 checks passed. Slack passes in every mode and corner
-  (setup +3.5 ps at SS in `func_25g`, hold +1.1 ps at FF). Open: slew at
-  three `coef_e6_reg` D pins that port buffers drive from 142 um away
-  (395 ps at SS against 320), and 126 ps of clock slew at TT (against 60)
-  at the reset synchronizer's two flops.
-- `manama_eq`: `SIGNOFF FAIL`, 25 checks passed (DRC, LVS, routing, clocks, IR drop, power, equivalence, gate-level simulation, crossings, SDC, mutants and coverage among them). Setup passes in every mode and corner
-  (+64.3 ps at SS in `func_25g` after the ECO). Open: hold at FF by up to
-  13 ps (53 endpoints into `u_lms/coef_value_reg`) and in shift by up to
-  15 ps (67 endpoints at FF), and levels (the slice is not signed off).
-  Failed, and listed after the run: slew on the `test_mode` net's
-  wire-buffer chain and on the AHB outputs, and the 8 `scan_out` pins,
-  unconstrained in shift behind their new gates.
+- `eq_slice`: `SIGNOFF PASS`. Setup +3.5 ps at SS in `func_25g`, hold
+  +1.1 ps at FF, worst slew 285.8 ps at SS (limit 320), clock-pin slew
+  51.1 ps at TT (limit 60). The ECO stage put repeaters on the three
+  port-fed nets that the extracted routes showed over the slew limit, and
+  a leaf buffer halfway to the reset synchronizer.
+- `manama_eq`: `SIGNOFF FAIL`. Setup +37.9 ps at SS and hold +7.8 ps at FF,
+  the `scan_out` pins constrained in shift, DRC, LVS, routing, IR drop
+  (1.38%) and the slice's verdict (levels) passed. Failed: port skew on
+  `rx_fast` at SS, 49.0 ps against 48.2 ps (16 of 288 port registers), and
+  the levels check, on a pending row that was written while the slice's
+  run was still going and is gone now. Open: slew on two `cfg_target`
+  drivers beside the slices (379 and 325 ps at SS). A second ECO of the
+  ECO stage now in the flow (the driver moved to its SLVT twin where no
+  repeater fits) cleared that slew in the flow's extraction and had no
+  sign-off run.
 
-The figures below come from the build of commit ef9e739 (flow) on the RTL
-of the freeze, with the runs named in the table (records in `runs/`).
-Figures of earlier runs name those runs.
+The figures below come from the builds of runs `slice_repair` (flow of
+commit 2e3e0bc) and `top_repair` (flow of commit b779be1, first ECO) on
+the RTL of the freeze, with the runs named in the table (records in
+`runs/`). Figures of earlier runs name those runs.
 
 RTL freeze is declared at commit bcaff6c. Later RTL changes need a reason
 from a report, a review or a failing test. No RTL changed after the freeze:
@@ -57,68 +60,63 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | latency, ADC word to soft decision | at most 12 cycles | 10 | bench `test=workload` |
 | training loop, error sign to updated coefficient | at most 8 cycles | 4 | bench `test=training` |
 | training convergence (R1) | mean error under a tenth of the first word's | 304 to 14 (0.046) over 400 words | model test, bench `test=training` |
-| setup, slice, routed, with OCV | met in every mode and corner | func_25g +3.5 ps at SS, +172 ps at TT, +216 ps at FF; func_12g5 +81 ps and shift +69 ps at SS | `slice_closure` |
-| hold, slice, routed | met in every mode and corner | +29.8 / +14.6 / +1.1 ps at SS / TT / FF in every mode | `slice_closure` |
-| setup, top, routed | met in every mode and corner | func_25g +63.6 ps at SS, +253 ps at TT, +306 ps at FF; func_12g5 +44 ps and shift +28 ps at SS (after the ECO; -48.4 ps at SS before it) | `top_closure` |
-| hold, top, routed | met in every mode and corner | +26.9 / +11.7 ps at SS / TT and **-12.9 ps at FF** in the functional modes (53 endpoints); shift **-9.8 / -10.9 / -14.6 ps** at SS / TT / FF (8, 6 and 67 endpoints) | `top_closure` |
-| outline, slice | at most 10,700 um2 | 230.958 x 46.170 um, 10,663 um2 | `slice_closure` |
-| outline, top | at most 58,500 um2, about 3:2 | 293.598 x 197.100 um, 57,868 um2 (1.49 to 1) | `top_closure` |
-| slice utilization | 62% | 62.0% at floorplan, 67.2% routed | `slice_closure`, `scripts/check_floorplan.py` |
+| setup, slice, routed, with OCV | met in every mode and corner | func_25g +3.5 ps at SS, +171 ps at TT, +216 ps at FF; func_12g5 +81 ps and shift +69 ps at SS | `slice_repair` |
+| hold, slice, routed | met in every mode and corner | +29.9 / +14.7 / +1.1 ps at SS / TT / FF in every mode | `slice_repair` |
+| setup, top, routed | met in every mode and corner | func_25g +37.9 ps at SS, +239 ps at TT, +297 ps at FF; func_12g5 +151 ps and shift +38 ps at SS | `top_repair` |
+| hold, top, routed | met in every mode and corner | +47.5 / +29.0 / +7.8 ps at SS / TT / FF in every mode | `top_repair` |
+| outline, slice | at most 10,700 um2 | 230.958 x 46.170 um, 10,663 um2 | `slice_repair` |
+| outline, top | at most 58,500 um2, about 3:2 | 293.598 x 197.100 um, 57,868 um2 (1.49 to 1) | `top_repair` |
+| slice utilization | 62% | 62.0% at floorplan, 67.2% routed | `slice_repair`, `scripts/check_floorplan.py` |
 | top channels | at most 10 um | 1.35, 3.51 and 1.35 um, routed | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | slice 22.8%, top 10.3%, routed | `scripts/slvt_share.py` |
-| insertion delay, slice | at most 350 ps | **363.9 ps** at SS (a gradient register), mean 331.1 ps | `scripts/clock_tree.py` |
-| skew, slice | at most 80 ps | 63.6 ps at SS | `scripts/clock_tree.py` |
-| insertion delay, block pin to flop | at most 600 ps | 505.2 ps at SS (a top rx register), mean 411.7 ps; slices 363.9 ps inside | `scripts/clock_tree.py` |
-| port registers across the hierarchy | within 100 ps | **133.8 ps** at SS in func_25g (the top's `u_lms/coef_value_reg`, which feed the slices) | `scripts/clock_tree.py` |
-| flat timing across both levels | met | setup met in every mode (+3.5 ps at SS in func_25g); hold **-12.9 ps** at FF in the functional modes and **-9.0 / -14.6 ps** at SS / FF in shift, on the top's own paths; paths across the hierarchy keep +12.1 ps and more | `scripts/flat_timing.py` |
-| clock slew at TT | at most 60 ps | slice **126 ps** at the reset synchronizer; top within 60 ps (clocks check passed, port registers within 48 ps of their mean) | `slice_closure`, `top_closure` |
-| hold buffers | a figure of each run | slice 1,099, top 2,392 | `slice_closure`, `top_closure` |
-| spare cells | about 1% of the cells | slice 480 (0.9%), top 210 (1.2% of its own cells) | `slice_closure`, `top_closure` |
-| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7 | `slice_closure`, `top_closure` |
-| static IR drop | slice 0.5%, top 1.5% | slice 0.28%, top 0.73% | `slice_closure`, `top_closure` |
-| power | - | slice 10.87 mW at TT, 2.32 mW of it in the clock tree; top 20.4 mW at TT, of which the SRAMs 11.8 mW as their views state and the top's clock trees 4.1 mW | `slice_closure`, `top_closure` |
+| SLVT share | at most 32% of cells | slice 22.8%, top 8.7%, routed | `scripts/slvt_share.py` |
+| insertion delay, slice | at most 350 ps | **363.9 ps** at SS (a gradient register), mean 331.2 ps | `scripts/clock_tree.py` |
+| skew, slice | at most 80 ps | 66.6 ps at SS | `scripts/clock_tree.py` |
+| insertion delay, block pin to flop | at most 600 ps | 452.3 ps at SS (a slice register), mean 405.1 ps; the top's own rx registers 351.3 to 434.6 ps | `scripts/clock_tree.py` |
+| port registers across the hierarchy | within 100 ps | 81.0 ps at SS in func_25g (354.6 to 435.6 ps) | `scripts/clock_tree.py` |
+| flat timing across both levels | met | setup met in every mode (+3.5 ps at SS in func_25g, inside the slice); hold +1.1 ps at FF in the functional modes and +32.1 / +7.5 ps at SS / FF in shift; paths across the hierarchy keep +27.3 ps and more | `scripts/flat_timing.py` |
+| clock slew at TT | at most 60 ps | slice 51.1 ps, top 21.6 ps | `slice_repair`, `top_repair` |
+| hold buffers | a figure of each run | slice 1,099, top 5,187 (2,392 in `top_closure`, with 10 ps of hold margin after the global route in place of 25) | `slice_repair`, `top_repair` |
+| spare cells | about 1% of the cells | slice 480 (0.9%), top 210 (1.1% of its own cells) | `slice_repair`, `top_repair` |
+| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7 | `slice_repair`, `top_repair` |
+| static IR drop | slice 0.5%, top 1.5% | slice 0.25%, top 1.38% with the slices' own power | `slice_repair`, `top_repair` |
+| power | - | slice 10.87 mW at TT; top 64.0 mW at TT with the four slices, each at its own run's power | `slice_repair`, `top_repair` |
 | rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice and top: at most 4.0 cycles; shortest phase 467 ps at SS and 477 ps at FF | `scripts/rate_switch.py` |
 | scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops; routed top: 8 chains of 2,007 or 2,008 through 13 lockup latches; no wrong bit | `scripts/scan_shift.py` |
 | reset, four-state | no control output unknown | routed slice and routed top: none unknown | `scripts/reset_sim.py` |
-| cells, slice | about 28,000 | 51,165 synthesized, 53,686 routed | `slice_closure` |
+| cells, slice | about 28,000 | 51,165 synthesized, 53,690 routed | `slice_repair` |
 | coverage, lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20, slice 28 of 30 and 18 of 20 | `signoff` mutants |
 
-Closed in this pass: hold repair in every mode (the shift misses of run
-`top_route` at the handshake registers, AHB inputs and `scan_in`, 113 to
-202 endpoints, are down to 67 endpoints of at most 15 ps at FF), the
-slice's `scan_in` slew (the delay cells are gone), the top's `test_mode`
-buffer tree at its pin and the port buffers ahead of every hold buffer,
-the top's `scan_out` pins (gated by `scan_en` beside each pin, so the
-functional modes see constants and the flow's `check` stage passes), the
-top's clock muxes and its port registers (within 40 ps of their mean), the
-block pin to flop insertion across the hierarchy, the top's setup, the
-training-loop figure, the review cases S2 to S6, the top's surviving
-mutant, and the hand-off views of the top as a hard macro.
+Closed in the repair pass: the slice's sign-off (the port-fed slew and
+the reset synchronizer's clock slew), the top's hold at FF and in shift
+(25 ps of hold margin after the global route), the top's `scan_out` pins
+in shift (a maximum delay from the slices' `scan_out` pins, with its
+reason), the `test_mode` wire-buffer chain and the AHB outputs' slew (the
+AHB pins now stand beside the MAC pins), and the port registers across
+the hierarchy (81.0 ps against 100). The closure pass before it closed hold
+repair in every mode, the port buffers, the clock muxes beside the clock
+pins, the top's setup, the review cases S2 to S6 and the hand-off views of
+the top.
 
 Open, with figures in `signoff/pending` and the run records:
-- the slice's slew at three port-fed D pins and its reset synchronizer's
-  clock slew (both were absent from the routing estimates; the previous
-  pass's ECO leaf buffer for the synchronizer was dropped in this pass);
+- the top's port skew on `rx_fast` at SS, 0.8 ps over its limit, since the
+  clock stage's port-register move looked at the slice-facing registers
+  too and moved 2 registers where it had moved 15;
+- the slew of two `cfg_target` drivers at the top, which the ECO stage now
+  treats (not yet signed off);
 - the slice's insertion delay, 363.9 ps against 350 ps;
-- the top's hold at FF and in shift (routes longer than the global
-  route's estimate by more than the 10 ps margin), and an ECO hold repair
-  that stopped in its incremental global route;
-- the top's `test_mode` wire-buffer chain and the AHB outputs' slew, the
-  latter since the AHB pins stand about 100 um west of the AHB logic now
-  that the MAC pins hold the east end of the north edge;
+- the top's hold buffers, 5,187, which the 25 ps margin after the global
+  route brought in;
 - a preamble that starts after symbol 0 of its first word is outside the
   specification; the design then trains on noise and writes the worse row
   back (design review, case S2);
 - staged AHB writes during an rx reset pass while a caught commit's
   request is still up; the data are right, and the interface description
   does not settle which behaviour is intended (testbench manual, limits);
-- the power analysis's line on the SRAMs' share of the top's sign-off
-  power reads negative on this build, since it takes that figure to hold
-  the slices; its totals (58.1 mW at 25G, 23% in the clock trees) do not
-  use that line (record `analysis_power`);
 - the cell count, about twice the specification's estimate at every tap
-  count (the locked size limit still holds).
+  count (the locked size limit still holds);
+- release 1.0, which needs both levels to pass, `signoff run --release`
+  and `make signoff` from a clean checkout.
 
 ## Layout of the repository
 
