@@ -1,6 +1,18 @@
 Congestion and the buses into the slices
 ========================================
 
+Repair pass
+-----------
+
+``make analysis-buses`` on the routed levels of runs ``slice_repair`` and
+``top_repair``: no overflow at either level. M2 to M6 of the slice are used
+56.96, 30.30, 45.51, 3.17 and 22.45%, and M2 to M7 of the top 17.66, 23.94,
+14.26, 15.97, 9.84 and 7.95%. The 624 bus nets into the slices are at most
+139.6 um long (``u_slice_3``'s window samples), and their worst slack at
+SS in ``func_25g`` is +411.5 ps for setup and +130.2 ps for hold. The two
+pictures now show this build. The first attempt, inside ``make analyses``,
+could not run while the top's sign-off report was being written.
+
 Closure pass
 ------------
 

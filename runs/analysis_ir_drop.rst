@@ -1,6 +1,27 @@
 Static IR drop across both levels
 =================================
 
+Repair pass
+-----------
+
+``make analyses`` ran on the routed levels of runs ``slice_repair`` and
+``top_repair`` (the top after its first ECO) while the top's sign-off run
+was writing its report. The IR drop and bus analyses read that report and
+failed as they could not run, and passed when run again once the report was
+there.
+With each SRAM at 3 mW and the top's sign-off power:
+
+=====  ==========================  =========  =======  ======
+rail   where                       drop       share    limit
+=====  ==========================  =========  =======  ======
+VDD    top, at ``u_slice_0``        9.214 mV   1.316%   1.5%
+VDD    slice, own                   1.780 mV   0.254%   0.5%
+VDD    slice cell, both levels     10.994 mV   1.571%   2%
+VSS    top, at ``u_slice_0``        9.337 mV   1.334%   1.5%
+VSS    slice, own                   1.570 mV   0.224%   0.5%
+VSS    slice cell, both levels     10.907 mV   1.558%   2%
+=====  ==========================  =========  =======  ======
+
 Closure pass
 ------------
 

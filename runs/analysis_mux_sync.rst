@@ -1,6 +1,15 @@
 Settling time of the clock mux synchronizers
 ============================================
 
+Repair pass
+-----------
+
+``make analyses`` on the routed levels of runs ``slice_repair`` and
+``top_repair``: in ``func_25g`` the shortest settling time is 817.9 ps, at
+the top's ``u_fast_select_sync`` (``hclk`` to ``rx_fast``), then 824.7 ps at
+the top's ``u_fast_other_sync`` and 841.9 ps in the slices. Every
+synchronizer passed.
+
 Closure pass
 ------------
 

@@ -1,6 +1,25 @@
 Power at TT in both rates
 =========================
 
+Repair pass
+-----------
+
+``make analyses`` on the routed levels of runs ``slice_repair`` and
+``top_repair``, at TT, with both SRAMs at 3 mW each:
+
+=============  =================  ==========  ==========  =======
+mode           source             total       clock       share
+=============  =================  ==========  ==========  =======
+``func_25g``   sign-off           58.2 mW     13.2 mW     22.7%
+``func_12g5``  scaled sign-off    32.9 mW     7.0 mW      21.3%
+=============  =================  ==========  ==========  =======
+
+Each slice takes 10.87 mW (2.32 mW in its clock tree) and the top's own
+cells 8.67 mW (3.91 mW in its clock trees) in ``func_25g``. The top's
+sign-off figure now counts the four slices at their own run's power, and
+the script's line on the SRAMs' share of it reads 11.83 mW (5.83 mW of it
+from their views), no longer negative.
+
 Closure pass
 ------------
 
