@@ -384,7 +384,11 @@ if {[setup_value clock_port_limit] ne ""} {
       lappend inputs $port
     }
   }
-  set ends [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]]
+  # the level's own port registers, which the sign-off's port skew counts
+  # with a mean of their own, and those that face the blocks, which the
+  # spread across the hierarchy counts with the level's own
+  set own_ends [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]]
+  set ends {}
   # the registers that face the blocks' data pins are port registers too,
   # since the blocks' port budgets count from the same mean
   set block_inputs {}
@@ -415,29 +419,42 @@ if {[setup_value clock_port_limit] ne ""} {
   }
   puts "block data pins facing the level's registers: [llength $block_inputs] in, [llength $block_outputs] out"
   set facing [dict create]
-  foreach pin $ends {
-    if {[$pin is_top_level_port] || [on_macro $pin]} {
-      continue
-    }
-    foreach other [get_pins -of_objects [$pin instance]] {
-      if {[get_property $other is_register_clock]} {
-        set found [register_latency $other]
-        if {$found ne ""} {
-          dict set facing [get_full_name $other] $found
+  foreach {group group_ends} [list block $ends own $own_ends] {
+    foreach pin $group_ends {
+      if {[$pin is_top_level_port] || [on_macro $pin]} {
+        continue
+      }
+      foreach other [get_pins -of_objects [$pin instance]] {
+        if {[get_property $other is_register_clock]} {
+          set found [register_latency $other]
+          if {$found ne ""} {
+            # a register on both kinds of path counts as the level's own
+            dict set facing [get_full_name $other] [concat $found $group]
+          }
         }
       }
     }
   }
+  # the means: of each clock's own port registers, and of all its port
+  # registers, those facing the blocks included
   set sums [dict create]
   dict for {name found} $facing {
-    lassign $found clock latency
-    dict lappend sums $clock $latency
+    lassign $found clock latency group
+    dict lappend sums [list $clock all] $latency
+    if {$group eq "own"} {
+      dict lappend sums [list $clock own] $latency
+    }
   }
   set means [dict create]
-  dict for {clock values} $sums {
-    dict set means $clock [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    puts [format "port registers on %s: %d, mean %.1f ps" $clock [llength $values] [dict get $means $clock]]
+  dict for {key values} $sums {
+    dict set means $key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "port registers on %s (%s): %d, mean %.1f ps" {*}$key [llength $values] [dict get $means $key]]
   }
+  set block_limit [setup_value clock_block_port_limit]
+  if {$block_limit eq ""} {
+    set block_limit $clock_port_limit
+  }
+  set limits [dict create own $clock_port_limit block $block_limit]
 
   # register clock pins by leaf net, with their latency, for the search
   set leaves [dict create]
@@ -454,9 +471,9 @@ if {[setup_value clock_port_limit] ne ""} {
   set reach [ord::microns_to_dbu [setup_value clock_port_reach]]
   set moved 0
   dict for {name found} $facing {
-    lassign $found clock latency
-    set mean [dict get $means $clock]
-    if {$latency - $mean <= $clock_port_limit} {
+    lassign $found clock latency group
+    set mean [dict get $means [list $clock [expr {$group eq "own" ? "own" : "all"}]]]
+    if {$latency - $mean <= [dict get $limits $group]} {
       continue
     }
     set iterm [sta::sta_to_db_pin [get_pins $name]]

@@ -136,9 +136,14 @@ set clock_leaf_offset 4.0
 set clock_macro_levels 2
 set clock_balance {u_clock_mux/u_test_mux/Y u_slice_*/rx_fast eq_slice_ss_latency.txt}
 set clock_delay_cell BUFx4_ASAP7_75t_SL
-# the sign-off holds registers on port paths within 5% of the period of
-# their mean. late ones move to a leaf net nearby, up to 40 um away
-set clock_port_limit 40.0
+# the sign-off holds registers on the top's port paths within 5% of the
+# period (48.2 ps) of their own mean, which the stage had not counted apart
+# (run top_repair: 16 of 288 over, by up to 0.8 ps): a register more than
+# 30 ps late moves to a leaf net nearby, up to 40 um away. those that
+# face the slices are held within 40 ps of the mean of all port registers,
+# for the spread across the hierarchy
+set clock_port_limit 30.0
+set clock_block_port_limit 40.0
 set clock_port_reach 40.0
 set clock_balance_step 20.0
 set clock_balance_limit 16
