@@ -468,38 +468,65 @@ if {[setup_value clock_port_limit] ne ""} {
       dict lappend leaves [[$iterm getNet] getName] [list $iterm [lindex $found 1]]
     }
   }
+  # a target leaf is one whose registers are clocked, on average, within
+  # half the limit of the mean, so that a move takes a register near the
+  # mean and not merely a few picoseconds earlier. the nearest such leaf
+  # within reach is taken, and each leaf takes a few moved registers at
+  # most, whose load would make it later
   set reach [ord::microns_to_dbu [setup_value clock_port_reach]]
+  set cap [setup_value clock_port_leaf_cap]
+  if {$cap eq ""} {
+    set cap 6
+  }
+  set leaf_means [dict create]
+  dict for {net members} $leaves {
+    set values [lmap member $members { lindex $member 1 }]
+    dict set leaf_means $net [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set taken [dict create]
   set moved 0
   dict for {name found} $facing {
     lassign $found clock latency group
     set mean [dict get $means [list $clock [expr {$group eq "own" ? "own" : "all"}]]]
-    if {$latency - $mean <= [dict get $limits $group]} {
+    set limit [dict get $limits $group]
+    if {$latency - $mean <= $limit} {
       continue
     }
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     set root [tree_name [tree_root [$iterm getNet]]]
     lassign [$iterm getAvgXY] found x y
     set best ""
-    set best_error [expr {abs($latency - $mean)}]
+    set best_distance [expr {$reach + 1}]
     dict for {net members} $leaves {
       set leaf [[ord::get_db_block] findNet $net]
       if {$leaf eq [$iterm getNet] || [tree_name [tree_root $leaf]] ne $root} {
         continue
       }
+      if {abs([dict get $leaf_means $net] - $mean) > $limit / 2.0} {
+        continue
+      }
+      if {[dict exists $taken $net] && [dict get $taken $net] >= $cap} {
+        continue
+      }
       foreach member $members {
         lassign $member other other_latency
         lassign [$other getAvgXY] found ox oy
-        if {abs($ox - $x) + abs($oy - $y) <= $reach && abs($other_latency - $mean) < $best_error} {
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best_distance} {
           set best $leaf
-          set best_error [expr {abs($other_latency - $mean)}]
+          set best_distance $distance
         }
       }
     }
     if {$best ne ""} {
       $iterm disconnect
       $iterm connect $best
+      dict incr taken [$best getName]
       incr moved
-      puts [format "%s: %.1f ps, to %s" $name $latency [$best getName]]
+      puts [format "%s: %.1f ps, to %s (mean %.1f ps, %.1f um away)" $name $latency [$best getName] \
+        [dict get $leaf_means [$best getName]] [ord::dbu_to_microns $best_distance]]
+    } else {
+      puts [format "%s: %.1f ps, no leaf within reach near the mean" $name $latency]
     }
   }
   puts "port registers moved to another leaf: $moved"

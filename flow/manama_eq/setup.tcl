@@ -139,12 +139,16 @@ set clock_delay_cell BUFx4_ASAP7_75t_SL
 # the sign-off holds registers on the top's port paths within 5% of the
 # period (48.2 ps) of their own mean, which the stage had not counted apart
 # (run top_repair: 16 of 288 over, by up to 0.8 ps): a register more than
-# 30 ps late moves to a leaf net nearby, up to 40 um away. those that
+# 30 ps late moves to the nearest leaf net, up to 60 um away, whose
+# registers are clocked within 15 ps of that mean, eight to a leaf at most.
+# the late ones sit in the north-west corner, on leaves behind a 110 um
+# wire of the tree, where every leaf within 40 um is as late. those that
 # face the slices are held within 40 ps of the mean of all port registers,
 # for the spread across the hierarchy
 set clock_port_limit 30.0
 set clock_block_port_limit 40.0
-set clock_port_reach 40.0
+set clock_port_reach 60.0
+set clock_port_leaf_cap 8
 set clock_balance_step 20.0
 set clock_balance_limit 16
 
