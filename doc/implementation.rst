@@ -351,11 +351,15 @@ SRAMs are therefore clocked a little early, which spares hold buffers on
 their inputs (each input needs 50 ps of hold) and costs setup slack that the
 SRAM inputs have.
 
-The sign-off holds the registers on port paths within 5% of the period
-(48 ps) of their mean. After the tree, a top register on a port path that
-is clocked more than 40 ps after that mean is moved to the leaf net of a
-register of the same tree within 40 um whose clock comes nearer the mean.
-The test pins and ``scan_in``, held in every mode, count for no port path.
+The sign-off holds the top's registers on port paths within 5% of the
+period (48 ps) of their own mean. After the tree, such a register clocked
+more than 30 ps after that mean, on the placement estimate, is moved to the
+nearest leaf net of the same tree within 60 um whose registers are clocked
+within 15 ps of the mean, eight moved registers to a leaf at most. The
+registers that face the slices' data pins are held within 40 ps of the mean
+of all port registers in the same way, for the spread across the
+hierarchy. The test pins and ``scan_in``, held in every mode, count for no
+port path.
 
 Spare cells
 -----------
@@ -537,7 +541,11 @@ rate handshake ports are left out because they end in synchronizers, and the
 test ports because they hold one value or run at the shift period. The
 spread of the port registers' latencies is taken over the top and all four
 slices for each clock. The figures of the top and of each slice are listed
-too, and all of them go to ``summary.csv``.
+too, and all of them go to ``summary.csv``. The specification sets the skew
+targets (80 ps within a slice, 100 ps across the hierarchy) in the two
+functional modes, so the script prints the ``shift`` figures without
+holding them to those budgets. The insertion delay budgets hold in every
+mode.
 
 SLVT share
 ~~~~~~~~~~
@@ -621,13 +629,8 @@ Open items
 ----------
 
 Each open item stands in ``signoff/pending`` with its figures and cause,
-and the records ``slice_repair`` and ``top_repair`` tell how each was
-found. The slice is signed off. Its insertion delay, a figure of the
-project's own, is 363.9 ps against 350 ps. At the top, the port registers
-on ``rx_fast`` spread 49.0 ps from their mean at SS against 48.2 ps,
-because the clock stage now counts the registers that face the slices and
-moved 2 late registers where it had moved 15. Two ``cfg_target`` drivers
-reach 379 and 325 ps of slew at SS. The ECO stage's SLVT swap for such
-drivers cleared both in the flow's extraction and has had no sign-off run.
-The 25 ps of hold margin after the top's global route brought the top's
-hold buffers to 5,187.
+and the records ``slice_final`` and ``top_final`` give the figures of the
+final build. Both levels are signed off. The slice's insertion delay, a
+figure of the project's own, is 363.9 ps against 350 ps. The 25 ps of hold
+margin after the top's global route brought the top's hold buffers to
+5,323.

@@ -20,13 +20,20 @@ FIELDS = ["level", "mode", "corner", "kind", "clock", "group", "sinks", "min_ps"
           "skew_ps", "budget", "limit_ps", "status"]
 
 
-def budgets(args, level, kind, group):
+# the specification sets the skew targets in both functional modes, and the
+# insertion delay targets without a mode
+SKEW_MODES = ["func_25g", "func_12g5"]
+
+
+def budgets(args, level, mode, kind, group):
     """The (name, value, limit) pairs that bind a result."""
+    skew = mode in SKEW_MODES
     if kind == "latency" and group == "all" and level == "eq_slice":
-        return [("insertion delay", "max_ps", args.slice_latency), ("skew", "skew_ps", args.slice_skew)]
+        return [("insertion delay", "max_ps", args.slice_latency)] + \
+            ([("skew", "skew_ps", args.slice_skew)] if skew else [])
     if kind == "latency" and group == "all":
         return [("insertion delay", "max_ps", args.block_latency)]
-    if kind == "ports" and group == "all":
+    if kind == "ports" and group == "all" and skew:
         return [("port register spread", "skew_ps", args.port_spread)]
     return []
 
@@ -84,7 +91,11 @@ def main():
                 print(f"{level:<9} {mode:<9} {corner:<6} {kind:<7} {row['clock']:<8} {row['group']:<9} "
                       f"{row['sinks']:>5} {row['min_ps']:>6.1f} {row['max_ps']:>6.1f} {row['mean_ps']:>6.1f} "
                       f"{row['skew_ps']:>6.1f}")
-                bound = budgets(args, level, kind, row["group"])
+                bound = budgets(args, level, mode, kind, row["group"])
+                if kind == "ports" and row["group"] == "all" and mode not in SKEW_MODES:
+                    print(f"note  {level} {mode} {corner} {row['clock']}: port register spread "
+                          f"{row['skew_ps']:.1f} ps, measured and not held to the {args.port_spread:g} ps of "
+                          f"the functional modes")
                 if not bound:
                     rows.append(row)
                 for budget, column, limit in bound:
