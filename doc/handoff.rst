@@ -340,25 +340,26 @@ exited with 1. With the library inside the copy renamed to
 Sign-off figures
 ----------------
 
-The figures in this section and the next are those of the repair pass
-(runs ``slice_repair``, flow of commit 2e3e0bc, and ``top_repair``, flow of
-commit b779be1 with its first ECO, on the RTL of the freeze) and of their
-whole sign-off runs.
+The figures in this section and the next are those of the final build
+(runs ``slice_final``, flow of commit d91db42, and ``top_final``, flow of
+commit bb71fc8, both built from an empty build folder on the RTL of the
+freeze) and of their whole sign-off runs.
 
-The slice's run ended ``SIGNOFF PASS`` with 27 checks passed.
-``signoff run`` on the routed top ended ``SIGNOFF FAIL`` with 26 checks
-passed (slack, DRC, LVS, routing, IR drop, power, constraints, equivalence,
-gate-level simulation, crossings, SDC, mutants and coverage among them).
-Clocks failed on port skew, levels on a pending row left from before the
-slice's run had ended, and electrical is open.
+The slice's run ended ``SIGNOFF PASS`` with 27 checks passed, and a second
+run with ``--release`` on the same build with 28. ``signoff run`` on the
+routed top ended ``SIGNOFF PASS`` with 29 checks passed (slack, clocks,
+electrical, DRC, LVS, routing, IR drop, power, constraints, equivalence,
+gate-level simulation, crossings, SDC, mutants, coverage and the slice's
+verdict among them).
 
 =================================  ===========  ===========  ===========
 figure                             SS           TT           FF
 =================================  ===========  ===========  ===========
-setup slack, ``func_25g``          +37.9 ps     +238.8 ps    +297.5 ps
-setup slack, ``func_12g5``         +150.6 ps    +324.1 ps    +349.8 ps
-setup slack, ``shift``             +37.6 ps     +84.1 ps     +109.8 ps
-hold slack, every mode             +47.5 ps     +29.0 ps     +7.8 ps
+setup slack, ``func_25g``          +29.0 ps     +239.8 ps    +296.5 ps
+setup slack, ``func_12g5``         +161.9 ps    +317.7 ps    +345.3 ps
+setup slack, ``shift``             +17.9 ps     +63.5 ps     +89.5 ps
+hold slack, every mode             +39.0 ps     +24.3 ps     +2.1 ps
+port skew, ``rx_fast``             29.0 ps      27.4 ps      26.7 ps
 =================================  ===========  ===========  ===========
 
 ==================================  =========================================
@@ -367,27 +368,28 @@ figure                              value
 static IR drop                      1.38% (9.7 mV), limit 1.5%, at slice 0
 power at TT                         64.0 mW with the four slices at their
                                     own run's power (10.87 mW each)
+worst slew, SS                      282.9 ps (limit 320 ps)
+clock-pin slew, TT                  55.4 ps (limit 60 ps)
 rate switch                         at most 4.0 ``rx_slow`` cycles, shortest
-                                    phase 467 ps at SS and 477 ps at FF
+                                    phase 466 ps at SS and 476 ps at FF
 scan shift                          8 chains of 2,007 or 2,008 flops through
                                     13 lockup latches, no wrong bit
-insertion delay, pin to flop        452.3 ps at SS (limit 600 ps)
+insertion delay, pin to flop        447.8 ps at SS (limit 600 ps)
 ==================================  =========================================
 
 Known limitations
 -----------------
 
-The block is not signed off. The misses of the sign-off and of the
-project's own measurements stand with their figures in
-``signoff/pending``.
+Both levels are signed off. The open items of the project's own
+measurements stand with their figures in ``signoff/pending``.
 
-* The port registers on ``rx_fast`` spread 49.0 ps from their mean at SS
-  against 48.2 ps (16 of 288), so an input budget can be short by up to
-  0.8 ps.
-* Two ``cfg_target`` drivers beside the slices reach 379 and 325 ps of
-  slew at SS (limit 320). ``cfg_target`` is static while traffic runs.
 * The slice's insertion delay is 363.9 ps against 350 ps.
-* The top holds 5,187 hold buffers.
+* Hold at FF has +2.1 ps at the top and +1.1 ps in the slice, and the
+  clock-pin slew at TT reaches 55.4 ps of its 60 ps at
+  ``u_window/word_t1_reg[6]``.
+* The top holds 5,323 hold buffers.
+* The top's ``--release`` run and ``make signoff`` as one command from a
+  clean checkout have no recorded result.
 * The Liberty carries no scan arcs, so the chip times shift by the budgets
   above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view

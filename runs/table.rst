@@ -40,15 +40,20 @@ slice, repair pass, after the ECO          final         +3.5      0         +29
 top, repair pass, AHB pins by MAC pins     clock         +18.0     0         +31.3      -         not run    -
 top, repair pass, AHB pins by MAC pins     groute        +8.3      0         +43.0      0         not run    -
 top, repair pass, after the ECO            final         +37.9     0         +47.5      0         0          2,741
+slice, final build, empty folder           final         +3.5      0         +29.9      0         0          6,965
+top, final build, port registers apart     clock         +18.0     0         +31.3      -         not run    -
+top, final build, port registers apart     groute        +21.5     0         +43.0      0         not run    -
+top, final build, after the ECO            final         +29.0     0         +39.7      0         0          2,750
 =========================================  ============  ========  ========  =========  ========  =========  ==========
 
 The records of the runs that decided something are the synthesis sweep, the
 slice placement, the top placement, the slice clock tree, the slice route,
 the slice sign-off, the slice's ECO, the top clock tree and route, and the
 closure pass of each level (``slice_closure``, ``top_closure``) and the
-repair pass (``slice_repair``, ``top_repair``). The closure rows count hold
+repair pass (``slice_repair``, ``top_repair``), and the final build of
+each level (``slice_final``, ``top_final``). The closure rows count hold
 buffers as a figure of their own: 1,099 in the routed slice and 2,392 in
-the routed top of the closure pass, and 5,187 in the top of the repair
-pass. The
+the routed top of the closure pass, 5,187 in the top of the repair pass
+and 5,323 in the top of the final build. The
 top's routed row is the flow's own report on the extracted routes; the
 sign-off figures of both levels stand in runs/signoff.csv.
