@@ -1,6 +1,19 @@
 Congestion and the buses into the slices
 ========================================
 
+Final build
+-----------
+
+``make analyses`` on the routed levels of runs ``slice_final`` and
+``top_final``: no overflow at either level. M2 to M6 of the slice are used
+56.96, 30.30, 45.51, 3.17 and 22.45% (as in the repair pass, the slice
+being the same build), and M2 to M7 of the top 17.76, 23.85, 14.54, 16.06,
+9.47 and 8.02%. The 624 bus nets into the slices are at most 140.1 um long
+(``u_slice_3``'s window samples), and their worst slack at SS in
+``func_25g`` is +398.8 ps for setup (``u_slice_3``'s window samples) and
++137.1 ps for hold (``u_slice_3``'s coefficients). The two pictures now
+show this build.
+
 Repair pass
 -----------
 

@@ -1,6 +1,19 @@
 Static IR drop across both levels
 =================================
 
+Final build
+-----------
+
+``make analyses`` (20 minutes) on the routed levels of runs ``slice_final``
+and ``top_final``, after the top's whole sign-off run had written its
+report. With each SRAM at 3 mW and the top's sign-off power (58.20 mW,
+each slice at 10.87 mW), the drop at a slice cell is 10.994 mV on VDD
+(1.571%) and 10.907 mV on VSS (1.558%) at ``u_slice_0``, against 2% per
+rail: the top's 9.214 / 9.337 mV at that slice's supply pins plus the
+slice's own 1.780 / 1.570 mV. The top's worst node (1.316% and 1.334%,
+limit 1.5%) and the slice's own drop (0.254% and 0.224%, limit 0.5%)
+pass. Every figure equals the repair pass's.
+
 Repair pass
 -----------
 

@@ -1,6 +1,13 @@
 Datapath latency and training loop from the bench
 =================================================
 
+Final build
+-----------
+
+``make analyses`` on the final build read the datapath latency of 10
+cycles (limit 12) from ``test=workload`` at both rates and the training
+loop of 4 cycles (limit 8) from ``test=training``, and passed.
+
 Repair pass
 -----------
 

@@ -1,6 +1,14 @@
 Settling time of the clock mux synchronizers
 ============================================
 
+Final build
+-----------
+
+``make analyses`` on the routed levels of runs ``slice_final`` and
+``top_final``: in ``func_25g`` the shortest settling time is 818.6 ps, at
+the top's ``u_fast_select_sync`` (``hclk`` to ``rx_fast``), then 825.1 ps at
+the top's ``u_fast_other_sync``. Every synchronizer passed.
+
 Repair pass
 -----------
 

@@ -1,6 +1,22 @@
 Power at TT in both rates
 =========================
 
+Final build
+-----------
+
+``make analyses`` on the routed levels of runs ``slice_final`` and
+``top_final``, at TT, with both SRAMs at 3 mW each:
+
+=============  =================  ==========  ==========  =======
+mode           source             total       clock       share
+=============  =================  ==========  ==========  =======
+``func_25g``   sign-off           58.2 mW     13.2 mW     22.7%
+``func_12g5``  scaled sign-off    32.9 mW     7.0 mW      21.3%
+=============  =================  ==========  ==========  =======
+
+Each slice takes 10.87 mW (2.32 mW in its clock tree) and the top's own
+cells 8.71 mW (3.94 mW in its clock trees) in ``func_25g``.
+
 Repair pass
 -----------
 

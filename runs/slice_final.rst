@@ -64,3 +64,26 @@ and ``slice_repair`` (``slice_insertion_delay`` in ``signoff/pending``).
 ``scripts/scan_shift.py eq_slice`` shifted through both chains of 1,647
 flops with no wrong bit, and ``scripts/reset_sim.py eq_slice`` found no
 unknown control output (0 misses each).
+
+Clock-stage trials on the insertion delay
+-----------------------------------------
+
+Two copies of this build's placement, each in a folder of its own, ran the
+clock stage again with one more argument to the tree builder, and
+``scripts/clock_tree.py --stage clock`` read them at SS in ``func_25g`` on
+the placement estimate (their placed databases are byte for byte this
+build's):
+
+==========================================  ========  ========  ========  ========
+clock stage                                 min (ps)  max (ps)  mean      skew
+==========================================  ========  ========  ========  ========
+this build                                  308.0     358.1     334.5     50.1
+``-sink_clustering_max_diameter 25``        308.0     358.1     327.6     50.1
+``-balance_levels``                         308.0     358.1     334.5     50.1
+==========================================  ========  ========  ========  ========
+
+On the estimate the latest register is the reset synchronizer's first
+flop (``u_reset_sync/u_sync/stage_reg[0]``), which the ECO stage's leaf
+buffer later takes earlier; the gradient register that is latest on the
+routed tree does not stand out there. Neither argument moved the maximum,
+so neither went further than the clock stage.
