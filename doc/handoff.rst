@@ -388,8 +388,9 @@ measurements stand with their figures in ``signoff/pending``.
   clock-pin slew at TT reaches 55.4 ps of its 60 ps at
   ``u_window/word_t1_reg[6]``.
 * The top holds 5,323 hold buffers.
-* The top's ``--release`` run and ``make signoff`` as one command from a
-  clean checkout have no recorded result.
+* ``signoff run --release`` passed at both levels on this build, but
+  ``make signoff`` as one command from a clean checkout has no recorded
+  result.
 * The Liberty carries no scan arcs, so the chip times shift by the budgets
   above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view

@@ -34,11 +34,12 @@ is the slice's insertion delay, 363.9 ps against 350 ps, which stays in
 `signoff/pending` with the attempts made. Both sign-off runs are recorded
 in `runs/signoff.csv`.
 
-Not yet done for release 1.0: `signoff run --release` on the top (started
-on this build, no result recorded yet) and `make signoff` as one command
-from a clean checkout with an empty build folder. The two levels were each
-built from an empty folder with `make eq_slice` (114 minutes) and `make
-manama_eq`, and signed off by `signoff run`, but not by that one command.
+`signoff run --release` on the same build also ended `SIGNOFF PASS` at both
+levels (28 and 30 checks, run record `release_runs`). Not yet done for
+release 1.0: `make signoff` as one command from a clean checkout with an
+empty build folder. The two levels were each built from an empty folder
+with `make eq_slice` (114 minutes) and `make manama_eq`, and signed off by
+`signoff run`, but not by that one command, and no release tag was made.
 
 The figures below come from the builds of runs `slice_final` and
 `top_final` with the runs named in the table (records in `runs/`). Figures
@@ -121,8 +122,8 @@ Open, with figures in `signoff/pending` and the run records:
   does not settle which behaviour is intended (testbench manual, limits);
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds);
-- release 1.0: `signoff run --release` at the top and `make signoff` as one
-  command from a clean checkout.
+- release 1.0: `make signoff` as one command from a clean checkout (the
+  `--release` runs of both levels passed on the final build).
 
 ## Layout of the repository
 
