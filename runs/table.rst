@@ -51,7 +51,8 @@ slice placement, the top placement, the slice clock tree, the slice route,
 the slice sign-off, the slice's ECO, the top clock tree and route, and the
 closure pass of each level (``slice_closure``, ``top_closure``) and the
 repair pass (``slice_repair``, ``top_repair``), and the final build of
-each level (``slice_final``, ``top_final``). The closure rows count hold
+each level (``slice_final``, ``top_final``) with its release runs
+(``release_runs``). The closure rows count hold
 buffers as a figure of their own: 1,099 in the routed slice and 2,392 in
 the routed top of the closure pass, 5,187 in the top of the repair pass
 and 5,323 in the top of the final build. The
