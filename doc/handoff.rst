@@ -395,8 +395,6 @@ open items stand with their figures in the README.
 * In ``shift`` the clock-gating setup check of the top's mux gate
   (``u_clock_mux/en_fast_reg`` to ``u_fast_and/B``) keeps +20.7 ps at SS.
 * The top holds 5,595 hold buffers.
-* ``make signoff`` did not finish as one command from a clean checkout
-  (the top's clock stage stopped; record ``release_1_0``).
 * The Liberty carries no scan arcs, so the chip times shift by the budgets
   above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view

@@ -2,13 +2,76 @@ Release 1.0 build
 =================
 
 This record follows the release run: ``make signoff`` on a clean clone of
-the repository with an empty build folder, and what was needed to finish
-it. It did not finish as one command, so release 1.0 is not complete and no
-tag was made. The records ``slice_release`` and ``top_release`` give each
-level's build, sign-off and own figures.
+the repository with an empty build folder. The run of commit 1f8cd4a on
+2026-12-22 finished as one command, with both levels signed off
+(``SIGNOFF PASS``), the own checks passed and the hand-off views built.
+An earlier start, on commit ecea875, stopped at the top's clock stage; the
+second half of this record tells how the top was finished then and what
+the flow took from it. The records ``slice_release`` and ``top_release``
+give each level's build, sign-off and own figures; the run of 2026-12-22
+gave the same figures (below).
 
-The one-command run
--------------------
+The one-command run of commit 1f8cd4a
+-------------------------------------
+
+A new machine, with no earlier build folder. The clone lay in
+``/var/cache``, with the lock folder beside it (so the lock check ran), and
+``build`` was a new, empty folder inside it. ``make signoff`` ran under
+``/usr/bin/time -v``:
+
+.. code-block:: text
+
+   git clone (commit 1f8cd4a), build empty, make signoff                 11:25:32 UTC
+   eq_slice, synthesis to hand-off views (96 minutes)                    11:25 to 13:01
+     route 2,319 s, eco 1,317 s; every other stage under 200 s
+   signoff run signoff/eq_slice.toml -j 8 --record                       13:01 to 13:51
+     SIGNOFF PASS eq_slice: 27 passed; not applicable: frozen, macros,
+     antenna, rebuilt, levels, faults, record
+   manama_eq, synthesis to hand-off views on the slice's views (90 min.) 13:01 to 14:31
+     groute 566 s with no overflow, route 1,675 s, eco 1,834 s
+   signoff run signoff/manama_eq.toml -j 8 --record                      14:31 to 15:32
+     SIGNOFF PASS manama_eq: 29 passed; not applicable: frozen, antenna,
+     rebuilt, faults, record
+   make own-checks (beside the top's sign-off)                           8 passed, 0 missed
+   make handoff (beside the top's sign-off)                              28 files in build/handoff
+   make signoff: signoff run eq_slice: exit status 0
+                 signoff run manama_eq: exit status 0                    exit status 0 at 15:35:23
+   /usr/bin/time: elapsed 4:09:50, maximum resident set 17.4 GB
+
+Both sign-off runs wrote their figures to ``runs/signoff.csv``
+(``--record``), and the file came out unchanged, to the last digit, from
+the one committed with runs ``slice_release`` and ``top_release``: the
+flow repeats its results from the committed files. From the two reports:
+
+.. code-block:: text
+
+   eq_slice   synth_cells=51165 die_area_um2=10663 power_mw=10.843 period_ns=0.9645
+              setup_slack_ns=0.00686 hold_slack_ns=0.001024 timed_endpoints=20189
+   manama_eq  synth_cells=13843 die_area_um2=57868 power_mw=64.013 period_ns=0.9645
+              setup_slack_ns=0.020673 hold_slack_ns=0.00951 timed_endpoints=20954
+
+(The top's ``setup_slack_ns`` is the least over every mode, +20.7 ps, the
+clock-gating check at the top's mux gate in ``shift``; in ``func_25g`` it
+is +93.7 ps at SS.) The own checks' rate-switch simulation on both routed
+netlists gave the same phases as before: shortest 467 ps at SS and 477 ps
+at FF, at most 4.0 ``rx_slow`` cycles a switch.
+
+``bash .ci/run`` on another clean clone of the same commit, beside the
+run above at a lower priority, ended ``6 passed, 0 failed`` (68 minutes,
+11:27 to 12:35; with no lock folder beside that clone, the lock check was
+N/A there).
+
+On the build of the one-command run, ``make check-handoff`` found 0
+misses and ``make analyses`` passed 5 of 5 (16:00 to 16:21), with no layer
+overflow at either level and the least settling time of a rate-clock
+synchronizer 794.4 ps in ``func_12g5``, as on the first release build.
+``signoff run --release`` at both levels on this build started at
+15:56 (``-j 6`` each, side by side); at the time of this record's first
+commit they had not ended, and their verdicts are not claimed here.
+
+An earlier attempt, on commit ecea875
+-------------------------------------
+
 
 ``make signoff`` now runs the slice's sign-off beside the top's flow, and
 the own checks and the hand-off views beside the top's sign-off (``make -j

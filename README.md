@@ -15,16 +15,20 @@ SRAMs and an AHB-Lite slave.
 ## Status
 
 Both levels are **signed off** on one build, the release build.
-`make signoff` on a clean clone with an empty build folder built the slice
-and signed it off, then stopped at the top's clock stage; the top was
-finished in the same build folder after three fixes to the flow (record
-`release_1_0`). `eq_slice` is built by the flow of commit ecea875 (run
-`slice_release`) and `manama_eq` by the flow of commit e05993e (run
-`top_release`); later flow commits leave the slice's stages as they ran.
-Each whole sign-off run ended `SIGNOFF PASS`:
+`make signoff` on a clean clone of commit 1f8cd4a with an empty build
+folder built both levels from the committed files, signed each off, ran
+the own checks and wrote the hand-off views, as one command: exit status
+0 after 4 hours 10 minutes (record `release_1_0`). Its sign-off figures
+equal, to the last digit, those of the first release build, which was
+finished by hand after the top's clock stage stopped (runs
+`slice_release` and `top_release`, flows of commits ecea875 and e05993e;
+the later flow commits were made to leave those results as they were, and
+the one-command run on the flow of commit 1f8cd4a shows that they do). The figures below are those of that
+build and of the one-command run alike.
 
-- `eq_slice`: `SIGNOFF PASS`, 26 checks passed (the clean clone had no
-  lock folder beside it). Setup +6.9 ps at SS in `func_25g`, hold +1.0 ps
+- `eq_slice`: `SIGNOFF PASS`, 27 checks passed in the one-command run
+  (26 in the first release build, whose clone had no lock folder beside
+  it). Setup +6.9 ps at SS in `func_25g`, hold +1.0 ps
   at FF, worst slew 285.7 ps at SS (limit 320), clock-pin slew 41.2 ps at
   TT (limit 60). A second run with `--release` on the same build, with the
   lock folder beside the clone, ended `SIGNOFF PASS` with 28 checks (lock
@@ -42,8 +46,7 @@ took about 30 ps off every register's clock: the slice's insertion delay is
 332.6 ps against 350 ps (363.9 ps in the earlier signed-off build of runs
 `slice_final` and `top_final`). `make own-checks` on the two routed levels
 of the release build: 8 passed, 0 missed. Both sign-off runs are recorded
-in `runs/signoff.csv`. No release tag was made, since `make signoff` did
-not finish as one command.
+in `runs/signoff.csv`; the one-command run wrote the same file again.
 
 The figures below come from the release build, runs `slice_release` and
 `top_release`, with the runs named in the table (records in `runs/`).
@@ -130,11 +133,10 @@ Open, with figures in the run records:
   does not settle which behaviour is intended (testbench manual, limits);
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds);
-- release 1.0: `make signoff` as one command from a clean checkout did not
-  finish (record `release_1_0`: the top's clock stage stopped, and the top
-  went on in the same build folder after three fixes to the flow);
-  the analysis records were not rewritten for the release build; no tag
-  was made.
+- the analysis records give the figures of the build of runs
+  `slice_final` and `top_final`; on the release build, `make analyses`
+  passed (record `release_1_0`), and its figures there are in that record
+  only.
 
 ## Layout of the repository
 
