@@ -65,9 +65,21 @@ On the build of the one-command run, ``make check-handoff`` found 0
 misses and ``make analyses`` passed 5 of 5 (16:00 to 16:21), with no layer
 overflow at either level and the least settling time of a rate-clock
 synchronizer 794.4 ps in ``func_12g5``, as on the first release build.
-``signoff run --release`` at both levels on this build started at
-15:56 (``-j 6`` each, side by side); at the time of this record's first
-commit they had not ended, and their verdicts are not claimed here.
+``signoff run --release`` at both levels on this build, side by side at
+``-j 6`` each, with the lock folder beside the clone:
+
+.. code-block:: text
+
+   signoff run signoff/eq_slice.toml -j 6 --release --out build/signoff/eq_slice_release
+       SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, macros,
+       antenna, rebuilt, levels, faults                                  15:56 to 16:57
+   signoff run signoff/manama_eq.toml -j 6 --release --out build/signoff/manama_eq_release
+       SIGNOFF PASS manama_eq: 30 passed; not applicable: frozen,
+       antenna, rebuilt, faults                                          15:56 to 17:20
+
+Release 1.0 is the commit that records this run; it differs from the
+built commit 1f8cd4a only in ``runs/``, ``README.md`` and
+``doc/handoff.rst``, and carries the tag ``v1.0``.
 
 An earlier attempt, on commit ecea875
 -------------------------------------

@@ -23,7 +23,9 @@ equal, to the last digit, those of the first release build, which was
 finished by hand after the top's clock stage stopped (runs
 `slice_release` and `top_release`, flows of commits ecea875 and e05993e;
 the later flow commits were made to leave those results as they were, and
-the one-command run on the flow of commit 1f8cd4a shows that they do). The figures below are those of that
+the one-command run on the flow of commit 1f8cd4a shows that they do).
+`signoff run --release` on the one-command build ended `SIGNOFF PASS` at
+both levels (28 and 30 checks). Release 1.0 carries the tag `v1.0`. The figures below are those of that
 build and of the one-command run alike.
 
 - `eq_slice`: `SIGNOFF PASS`, 27 checks passed in the one-command run
