@@ -31,7 +31,9 @@ if {$level eq "flat"} {
     }
     read_spef $build/$level/final.spef
   } else {
-    source flow/$level/setup.tcl
+    foreach part {setup clock eco} {
+      source flow/$level/$part.tcl
+    }
     source $platform_dir/setRC.tcl
     if {[info exists clock_wire_layer]} {
       set_wire_rc -clock -layer $clock_wire_layer

@@ -77,51 +77,6 @@ set spare_cells {
 }
 set spare_grid {16 3}
 
-# clock tree, estimated on M5, whose resistance is a third of the platform's
-# clock wire figure. SLVT buffers keep the insertion under budget
-set clock_wire_layer M5
-set clock_root_buffer BUFx12f_ASAP7_75t_SL
-set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set clock_cell_masters {
-  *u_clock_mux*u_fast_and AND2x4_ASAP7_75t_SL
-  *u_clock_mux*u_slow_and AND2x4_ASAP7_75t_SL
-  *u_clock_mux*u_rate_or OR2x4_ASAP7_75t_SL
-  *u_clock_mux*u_test_mux AO22x2_ASAP7_75t_SL
-  *u_icg ICGx4_ASAP7_75t_SL
-}
-# the mux gates and enable flops, beside the clock pins
-set clock_mux_cells {
-  *u_clock_mux*u_fast_and *u_clock_mux*u_slow_and *u_clock_mux*u_rate_or
-  *u_clock_mux*u_test_mux *u_clock_mux*u_test_inv *u_clock_mux*en_*_reg
-}
-set clock_mux_ports {rx_fast rx_slow scan_clk}
-# the mux gates on the clock pins' own nets, without the tree builder's
-# root and branch buffers (about 30 ps at SS ahead of every register)
-set clock_mux_direct_ports {rx_fast rx_slow scan_clk}
-set clock_mux_output {*u_clock_mux*u_test_mux Y BUFx12f_ASAP7_75t_SL}
-set hold_margin 10.0
-# hold buffers near the srams and the slice pins may need to move far
-set clock_max_displacement 100
-
-# hold repair in every mode, each in a session of its own, after the tree
-# and after the global route. func_25g comes last, since its setup binds
-set clock_hold_modes {shift func_12g5 func_25g}
-set groute_hold_modes {shift func_12g5 func_25g}
-
-# the reset synchronizer stands at the west edge by its reset pin, at the
-# far end of a leaf whose other registers stand 150 um east, which leaves
-# its clock pins 126 ps of slew at TT on the routed tree. the eco stage gives
-# the two a leaf buffer of their own
-set eco_clock_buffer_cell BUFx12f_ASAP7_75t_SL
-set eco_clock_groups {
-  {u_reset_sync/u_sync/stage_reg[0]/CLK u_reset_sync/u_sync/stage_reg[1]/CLK}
-}
-# signal pins within 10% of the libraries' 320 ps slew limit at SS on the
-# extracted routes get a repeater halfway from their driver in the eco stage
-set eco_slew_limit 320.0
-set eco_slew_fraction 0.9
-set eco_slew_buffer_cell BUFx4_ASAP7_75t_R
-
 # routing
 set route_adjustment 0.25
 set groute_repair_args -skip_buffering
@@ -131,4 +86,3 @@ set handoff_corners {func_25g func_12g5 shift}
 
 # threads of the routing stages
 set route_threads 10
-set eco_threads 10

@@ -1,5 +1,9 @@
 source $::env(FLOW_LIB)/platform.tcl
-source $::env(FLOW_DIR)/setup.tcl
+# the level's settings: its setup, then its clock-tree plan and its
+# engineering-change settings
+foreach part {setup clock eco} {
+  source $::env(FLOW_DIR)/$part.tcl
+}
 
 set build $::env(FLOW_BUILD)
 set reports $build/reports

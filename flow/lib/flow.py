@@ -19,6 +19,11 @@ CHAIN = ["synth", "scan", "floorplan", "pins", "macros", "taps", "pdn",
          "global_place", "resize", "detail_place", "scan_chains", "clock", "clock_hold", "groute",
          "groute_hold", "route", "eco", "final"]
 
+# the files of a level's settings, read in this order by the flow and by every
+# stage after synthesis. the level's clock.tcl and eco.tcl are settings, not
+# stage scripts
+SETTINGS = ["setup.tcl", "clock.tcl", "eco.tcl"]
+
 # stages that read the last database of the chain and write reports or views
 SIDE = ["report", "abstract", "check", "gds", "handoff"]
 
@@ -86,7 +91,7 @@ class Level:
         # evaluate the setup in tclsh, as the tools will, and list every variable
         script = (
             "set before [info vars]\n"
-            f"source {{{self.flow_dir / 'setup.tcl'}}}\n"
+            + "".join(f"source {{{self.flow_dir / name}}}\n" for name in SETTINGS) +
             "foreach name [lsort [info vars]] {\n"
             "  if {$name in $before || $name eq \"before\" || [array exists $name]} continue\n"
             "  puts \"$name\\t[string map {\\n \\\\n} [set $name]]\"\n"
@@ -96,7 +101,7 @@ class Level:
         result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True,
                                 cwd=ROOT, env=self.env)
         if result.returncode != 0:
-            sys.exit(f"{self.name}: setup.tcl fails in tclsh:\n{result.stderr}")
+            sys.exit(f"{self.name}: the settings fail in tclsh:\n{result.stderr}")
         setup = {"source_file": []}
         for line in result.stdout.splitlines():
             name, _, value = line.partition("\t")
@@ -109,7 +114,7 @@ class Level:
     def script(self, stage):
         for suffix in (".tcl", ".sh"):
             own = self.flow_dir / f"{stage}{suffix}"
-            if own.exists():
+            if own.exists() and own.name not in SETTINGS:
                 return own
         # the hold stages after the tree and after the global route share one script
         if stage.endswith("_hold"):
