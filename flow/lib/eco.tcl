@@ -73,7 +73,8 @@ source $::env(FLOW_LIB)/ports.tcl
 set swapped 0
 set swapped_insts {}
 set slew_pins {}
-if {[setup_value eco_vt_swap_margin] ne "" || [setup_value eco_slew_fraction] ne ""} {
+if {[setup_value eco_vt_swap_margin] ne "" || [setup_value eco_slew_fraction] ne ""
+    || [setup_value eco_hold_margin] ne ""} {
   set ::env(ECO_PATH_CELLS) $build/scratch/eco_path_cells.txt
   set ::env(ECO_SLEW_PINS) $build/scratch/eco_slew_pins.txt
   file delete $::env(ECO_PATH_CELLS) $::env(ECO_SLEW_PINS)
@@ -228,6 +229,11 @@ dict for {name loads} $slew_nets {
   incr repeaters
 }
 
+# hold on the extracted routes, where the level asks for it
+if {[setup_value eco_hold_margin] ne ""} {
+  source $::env(FLOW_LIB)/eco_hold_fix.tcl
+}
+
 # the new cells alone are legalized: every placed cell is locked meanwhile
 set locked {}
 foreach inst [$block getInsts] {
@@ -295,6 +301,10 @@ set handle [open $reports/eco.txt w]
 puts $handle "new_cells [llength $added]"
 puts $handle "swapped_to_slvt $swapped"
 puts $handle "slew_repeaters $repeaters"
+if {[setup_value eco_hold_margin] ne ""} {
+  puts $handle "hold_buffers $hold_buffers"
+  puts $handle "hold_endpoints_short [llength $hold_left]"
+}
 puts $handle "nets_routed [dict size $touched]"
 puts $handle "violations $violations"
 close $handle

@@ -31,10 +31,10 @@ SIDE = ["report", "abstract", "check", "gds", "handoff"]
 TIMED = {"global_place", "resize", "detail_place", "clock", "clock_hold", "groute", "groute_hold",
          "route", "eco", "report", "abstract", "check", "handoff"}
 
-# the modes' constraints that the flow's stages leave to the hand-off views
-# and to the sign-off, and the stages that read them
+# the modes' constraints that the flow's stages leave to the hand-off views,
+# the eco's hold check and the sign-off, and the stages that read them
 OTHER_MODES = {"func_12g5.sdc", "shift.sdc"}
-ALL_MODES = {"handoff"}
+ALL_MODES = {"handoff", "eco"}
 
 # warnings that fail a stage, because they hide a wrong setup
 FAIL_PATTERNS = [
@@ -178,8 +178,8 @@ class Level:
         if stage in TIMED:
             sdc = self.sdc()
             if sdc.is_relative_to(ROOT / "constraints"):
-                # the level's own constraints. only the hand-off views read
-                # the modes other than the main one
+                # the level's own constraints. only the hand-off views and
+                # the eco read the modes other than the main one
                 for path in sorted((ROOT / "constraints" / self.name).rglob("*")):
                     if path.is_file() and (stage in ALL_MODES or self.modes(stage)
                                            or path.name not in OTHER_MODES):

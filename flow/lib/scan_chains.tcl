@@ -35,6 +35,17 @@ proc clock_root {inst} {
   error "no clock root found for [$inst getName]"
 }
 
+# the clock gate that drives a register's clock pin, else its tree's root
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [clock_root $inst]
+}
+
 # flops in columns of the given width, up one column and down the next
 proc snake {insts width} {
   set keyed {}
@@ -187,7 +198,20 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set order {}
   foreach root [lsort [dict keys $trees]] {
-    lappend order {*}[snake [dict get $trees $root] $width]
+    if {[setup_value scan_order_by_gate] ne "1"} {
+      lappend order {*}[snake [dict get $trees $root] $width]
+      continue
+    }
+    # where the level asks for it, the flops of each clock gate follow one
+    # another, so that a flop's scan input is launched from its own gate's
+    # branch of the tree, and the chain changes branch once for each gate
+    set gates [dict create]
+    foreach inst [dict get $trees $root] {
+      dict lappend gates [clock_gate $inst] $inst
+    }
+    foreach gate [lsort [dict keys $gates]] {
+      lappend order {*}[snake [dict get $gates $gate] $width]
+    }
   }
 
   # the chain starts at whichever end lies nearer its scan_in pin
