@@ -600,6 +600,11 @@ if {[setup_value clock_port_limit] ne ""} {
   report_corners "after the port registers"
 }
 
+# scan chains stitched again in the tree's order, where the level asks for it
+if {[setup_value clock_scan_reorder] eq "1"} {
+  source $::env(FLOW_LIB)/scan_reorder.tcl
+}
+
 # the tree's buffers are legalized without the placement padding, which
 # would push every cell aside
 detailed_placement
