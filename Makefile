@@ -168,6 +168,14 @@ ci-early-manama_eq:
 	$(FLOW) manama_eq synth
 	signoff run signoff/manama_eq.toml --early build/manama_eq/synth.v --out build/signoff-ci-early-manama_eq
 
+# where the top's hold buffers come from: the stage, the path and the mode of
+# each, for the run records. HOLD_BUFFER_ARGS="--build DIR --out DIR" for
+# another build
+HOLD_BUFFER_ARGS :=
+.PHONY: hold-buffers
+hold-buffers:
+	python3 scripts/hold_buffers.py $(HOLD_BUFFER_ARGS)
+
 # the specification's analyses, each on the build in build/ unless
 # ANALYSIS_ARGS names another, for example
 # make analyses ANALYSIS_ARGS="--build DIR --out DIR"

@@ -28,6 +28,10 @@ ROOT = tool_session.ROOT
 MODES = ["func_25g", "func_12g5", "shift"]
 # the stages with hold repair, in flow order
 STAGES = ["clock", "clock_hold", "groute", "groute_hold", "eco"]
+# the kit's fast views of a few cells split arcs that the slow views keep
+# whole, which the timer reports once for each arc when both are loaded
+KIT_WARNINGS = [re.compile(r"\[WARNING STA-1111\] cell asap7sc7p5t_\w+_FF_nldm_\w+/\w+ \w+ -> \w+ "
+                           r"timing group \w+ not found in cell asap7sc7p5t_\w+_SS_nldm_\w+/")]
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
 ECO_INSERTED = re.compile(r"^eco: (\d+) hold buffers\b")
 
@@ -73,7 +77,7 @@ def classify(row):
 def session_env(args, database, mode, task, parasitics, out):
     build = ROOT / args.build
     env = {
-        "FLOW_LEVEL": args.level, "FLOW_DIR": str(ROOT / "flow" / args.level),
+        "FLOW_LEVEL": args.level, "FLOW_DIR": str(ROOT / (args.flow_dir or f"flow/{args.level}")),
         "FLOW_BUILD": str(build), "FLOW_LIB": str(ROOT / "flow" / "lib"), "FLOW_ROOT": str(ROOT),
         "FLOW_THREADS": tool_session.THREADS, "FLOW_INPUT": str(database),
         "FLOW_SDC": str(ROOT / "constraints" / args.level / f"{mode}.sdc"),
@@ -147,6 +151,7 @@ def main():
                                      formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--level", default="manama_eq")
     parser.add_argument("--build", default="build/manama_eq", help="the level's build folder")
+    parser.add_argument("--flow-dir", help="the level's settings folder, flow/LEVEL by default")
     parser.add_argument("--blocks", nargs="*", default=["eq_slice"])
     parser.add_argument("--out", default="build/hold_buffers", help="folder of the rows and logs")
     parser.add_argument("--jobs", type=int, default=3)
@@ -179,7 +184,8 @@ def main():
 
     def run(job):
         name, env = job
-        tool_session.run("openroad", ROOT / "scripts" / "hold_buffers.tcl", env, out / f"{name}.log")
+        tool_session.run("openroad", ROOT / "scripts" / "hold_buffers.tcl", env, out / f"{name}.log",
+                         allowed=KIT_WARNINGS)
         return name
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:

@@ -23,6 +23,10 @@ import tool_session  # noqa: E402
 ROOT = tool_session.ROOT
 
 
+CAP_UNITS = {"FF": 1.0, "PF": 1000.0}
+RES_UNITS = {"OHM": 1.0, "KOHM": 1000.0}
+
+
 def read_spef(path):
     """Total capacitance (pF) and summed resistance (kOhm, as written) of each net."""
     names = {}
@@ -104,8 +108,17 @@ def main():
 
     est, est_units = read_spef(estimate)
     ext, ext_units = read_spef(extracted)
-    if est_units != ext_units:
-        raise SystemExit(f"the SPEFs' units differ: {est_units} against {ext_units}")
+    # both in fF and ohm
+    for nets, units, path in ((est, est_units, estimate), (ext, ext_units, extracted)):
+        try:
+            scale_c = units["*C_UNIT"][0] * CAP_UNITS[units["*C_UNIT"][1].upper()]
+            scale_r = units["*R_UNIT"][0] * RES_UNITS[units["*R_UNIT"][1].upper()]
+        except KeyError:
+            raise SystemExit(f"{path}: units {units} not read")
+        for values in nets.values():
+            values[0] *= scale_c
+            values[1] *= scale_r
+    ext_units = "fF and ohm"
     both = sorted(set(est) & set(ext))
     print(f"nets: {len(est)} estimated, {len(ext)} extracted, {len(both)} in both, "
           f"{len(set(est) - set(ext))} estimated only, {len(set(ext) - set(est))} extracted only")

@@ -19,8 +19,9 @@ class SessionError(Exception):
     pass
 
 
-def run(tool, script, env, log):
-    """Run the script and return its results as (kind, fields) pairs."""
+def run(tool, script, env, log, allowed=()):
+    """Run the script and return its results as (kind, fields) pairs. A line
+    that matches one of the allowed patterns is not taken for a failure."""
     log.parent.mkdir(parents=True, exist_ok=True)
     command = [tool, "-no_init", "-no_splash", "-exit", "-threads", THREADS, str(script)]
     session_env = dict(os.environ, TMPDIR="/tmp", **env)
@@ -28,7 +29,8 @@ def run(tool, script, env, log):
         process = subprocess.run(command, cwd=ROOT, env=session_env, stdout=handle,
                                  stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL)
     lines = log.read_text(errors="replace").splitlines()
-    problems = [line for line in lines if any(pattern.search(line) for pattern in FAIL_PATTERNS)]
+    problems = [line for line in lines if any(pattern.search(line) for pattern in FAIL_PATTERNS)
+                and not any(pattern.search(line) for pattern in allowed)]
     if process.returncode != 0 or problems:
         shown = "\n".join(problems[:10] or lines[-10:])
         raise SessionError(f"{tool} exited with {process.returncode} (log {log}):\n{shown}")

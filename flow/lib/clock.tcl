@@ -313,7 +313,12 @@ foreach item $detached {
     }
     set best [[$driver findITerm A] getNet]
   }
-  set buffer [odb::dbInst_create $block [$db findMaster $clock_leaf_buffer] clock_macro_buffer_$hung]
+  # the level's own buffer for the macros' clock pins, else its leaf buffer
+  set macro_buffer [setup_value clock_macro_buffer]
+  if {$macro_buffer eq ""} {
+    set macro_buffer $clock_leaf_buffer
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clock_macro_buffer_$hung]
   $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu $clock_leaf_offset]}] \
     [expr {$pin_y - [ord::microns_to_dbu $row_height]}]
   $buffer setPlacementStatus PLACED

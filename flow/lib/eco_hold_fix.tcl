@@ -65,18 +65,22 @@ dict for {name figures} $hold_endpoints {
     continue
   }
   touch_net $net
-  # beside the endpoint, or the nearest point off the macros towards the
-  # net's driver
-  set driver [net_driver_iterm $net]
-  lassign [pin_point $driver] dx dy
-  lassign [pin_point $iterm] px py
+  # at the endpoint's own cell, for the legalizer to set beside it. at a
+  # macro's pin, the nearest point off the macros towards the net's driver
   set location ""
-  foreach share {1.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1 0.0} {
-    set x [expr {int($dx + $share * ($px - $dx))}]
-    set y [expr {int($dy + $share * ($py - $dy))}]
-    if {![on_block $x $y]} {
-      set location [inside_core [list $x $y]]
-      break
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    set location [inside_core [iterm_point $iterm]]
+  } else {
+    set driver [net_driver_iterm $net]
+    lassign [pin_point $driver] dx dy
+    lassign [pin_point $iterm] px py
+    foreach share {1.0 0.9 0.8 0.7 0.6 0.5 0.4 0.3 0.2 0.1 0.0} {
+      set x [expr {int($dx + $share * ($px - $dx))}]
+      set y [expr {int($dy + $share * ($py - $dy))}]
+      if {![on_block $x $y]} {
+        set location [inside_core [list $x $y]]
+        break
+      }
     }
   }
   if {$location eq ""} {

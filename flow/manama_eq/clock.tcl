@@ -43,7 +43,13 @@ set clock_block_pins {rx_fast rx_slow scan_clk}
 set clock_leaf_buffer BUFx4_ASAP7_75t_SL
 # clear of the sram halo
 set clock_leaf_offset 4.0
-set clock_macro_levels 2
+# the srams' clock comes from four levels above the nearest register's leaf
+# through a strong buffer, so that it reaches them well ahead of the
+# registers that feed them: their inputs' 50 ps hold then needs few buffers
+# (304 at release 1.0's tree stage), with about 600 ps of setup slack to
+# spare on those inputs at SS
+set clock_macro_levels 4
+set clock_macro_buffer BUFx12f_ASAP7_75t_SL
 set clock_balance {u_clock_mux/u_test_mux/Y u_slice_*/rx_fast eq_slice_ss_latency.txt}
 set clock_delay_cell BUFx4_ASAP7_75t_SL
 # the sign-off holds registers on the top's port paths within 5% of the
@@ -61,3 +67,9 @@ set clock_port_reach 60.0
 set clock_port_leaf_cap 8
 set clock_balance_step 20.0
 set clock_balance_limit 16
+
+# once the tree is built, each run of a scan chain is stitched again in the
+# tree's order (scan_reorder.tcl), so that scan neighbours share their leaf
+# or a deep branch: release 1.0's tree stage put 594 hold buffers on scan
+# paths
+set clock_scan_reorder 1

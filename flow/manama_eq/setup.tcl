@@ -31,6 +31,10 @@ set scan_chains 8
 # lockup latch and a gate on scan_en
 set scan_split y
 set scan_column 10.0
+# within a segment's tree, the flops of each clock gate follow one another,
+# so that the chain changes branch once for each gate. the clock stage then
+# stitches each run again in the tree's order (clock.tcl)
+set scan_order_by_gate 1
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_gate_cell AND2x2_ASAP7_75t_R
 set scan_handover {}
@@ -95,11 +99,11 @@ set spare_cells {
 }
 set spare_grid {18 12}
 
-# routing. the global route keeps 15% of each layer back: with 25%, the
-# incremental route after hold repair overflowed by 1 to 4 tracks in a few
-# gcells where the north-edge AHB nets turn round slice 0's north-east
-# corner into the column, though the whole top used 16% of its resources
-set route_adjustment 0.15
+# routing. the global route keeps 25% of each layer back. release 1.0 kept
+# 15%: there, the incremental route after the 2,966 hold buffers of the
+# repair below overflowed at slice 0's north-east corner, where the
+# north-edge AHB nets turn into the column (run top_release)
+set route_adjustment 0.25
 # repair after the global route sizes and clones for setup, and inserts no
 # buffers for wire length alone: such buffers over the slices could not be
 # legalized (DPL-0036), since the slices leave the rows only their channels
@@ -107,9 +111,14 @@ set groute_repair 1
 set groute_repair_args -skip_buffering
 set groute_repair_design_args {-max_wire_length 1000}
 set groute_repair_constants {test_mode}
-# the routed top took back up to 23 ps of the estimate's hold margin on
-# paths into the LMS coefficient registers
-set groute_hold_margin 25.0
+# the hold margin of the repairs after the global route. over the 2,998
+# endpoints with hold buffers in the release 1.0 build, the estimate's hold
+# slack at FF less the extracted one had a mean of +1.3 ps and a standard
+# deviation of 4.6 ps: 95% at most 6.3 ps, 99% at most 13.6 ps, all at most
+# 25.2 ps (run top_hold_sources). 10 ps covers about two deviations, and
+# the eco stage repairs the rest on the extracted routes (eco.tcl).
+# release 1.0 kept 25 ps, which put 2,966 buffers on paths with slack
+set groute_hold_margin 10.0
 
 # hand-off views, one session a mode
 set handoff_corners {func_25g func_12g5 shift}
