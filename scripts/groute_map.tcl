@@ -18,19 +18,8 @@ if {[info exists ::env(MAP_ADJUSTMENT)] && $::env(MAP_ADJUSTMENT) ne ""} {
 }
 set prefix $::env(MAP_OUT)
 
-# the router skips nets that have wires, so any detailed route goes first
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "result cleared nets=$cleared"
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $adjustment
-global_route -allow_congestion -verbose -congestion_report_file ${prefix}_congestion.rpt
+source scripts/reroute.tcl
+reroute_globally $adjustment -verbose -congestion_report_file ${prefix}_congestion.rpt
 puts "result adjustment value=$adjustment"
 
 set options [list -display_option {Nets/Signal false} -display_option {Nets/Clock false} \

@@ -40,6 +40,7 @@ CLASSES = [
     "scan shift, two clock gates of one tree",
     "scan shift, across clock trees",
     "chain handovers into the slices",
+    "scan lockup latches",
     "slice ports",
     "LMS coefficient registers",
     "synchronizer inputs",
@@ -53,6 +54,8 @@ def classify(row):
     start, end = row["startpoint"], row["endpoint"]
     if re.match(r"u_slice_\d+/scan_in", end):
         return "chain handovers into the slices"
+    if re.match(r"scan_lockup_\d+/D$", end):
+        return "scan lockup latches"
     if end.endswith("/SI"):
         if row["launch_root"] != row["capture_root"]:
             return "scan shift, across clock trees"
@@ -134,7 +137,7 @@ def spread(values, digits=1):
     if not values:
         return "-"
     return (f"{statistics.median(values):.{digits}f} "
-            f"({min(values):.{digits}f} .. {max(values):.{digits}f})")
+            f"({min(values):.{digits}f}..{max(values):.{digits}f})")
 
 
 def table(header, rows):
@@ -155,6 +158,8 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=["eq_slice"])
     parser.add_argument("--out", default="build/hold_buffers", help="folder of the rows and logs")
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--reuse", action="store_true",
+                        help="take the sessions' lists in the output folder as they stand")
     args = parser.parse_args()
 
     build = ROOT / args.build
@@ -188,9 +193,14 @@ def main():
                          allowed=KIT_WARNINGS)
         return name
 
-    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name in pool.map(run, jobs):
-            print(f"session {name}: done", file=sys.stderr)
+    if args.reuse:
+        for name, env in jobs:
+            if not Path(env["HOLD_OUT"]).exists():
+                raise SystemExit(f"--reuse: {env['HOLD_OUT']} does not exist")
+    else:
+        with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            for name in pool.map(run, jobs):
+                print(f"session {name}: done", file=sys.stderr)
 
     # the first stage whose database holds each buffer
     stage_of = {}
@@ -241,11 +251,13 @@ def main():
                 + [["all", f"{sum(counts.values()):,}"]]))
     print()
     present = [stage for stage in databases]
-    print(f"In the final database: {len(records):,} hold buffers. By class, with the stage whose "
-          "database first holds each, the skew of its path's clocks at FF (capture minus "
-          "launch), the hold slack at FF on the extracted routes with the buffers and without "
-          "their own delays (median, and least .. most), and the global route's estimate less "
-          "the extracted slack in func_25g:")
+    print(f"In the final database: {len(records):,} hold buffers. By class: the stage whose "
+          "database first holds each (" + ", ".join(present) + "); the mode whose slack without "
+          "the buffers is least (" + ", ".join(MODES) + "); the skew of the path's clocks at FF, "
+          "capture less launch, from their early arrivals; the hold slack at FF on the extracted "
+          "routes with the buffers and without their own delays; and the global route's estimate "
+          "of that slack less the extracted one in func_25g. Each figure is the median, with the "
+          "least and the most:")
     print()
     names = [name for name in CLASSES if any(r["class"] == name for r in records)]
     names += sorted({r["class"] for r in records} - set(CLASSES))
@@ -253,15 +265,15 @@ def main():
     for name in names:
         group = [r for r in records if r["class"] == name]
         with_rows = [r for r in group if r["row"]]
-        by_stage = " / ".join(str(sum(1 for r in group if r["stage"] == stage)) for stage in present)
-        by_mode = " / ".join(str(sum(1 for r in group if r["mode"] == mode)) for mode in MODES)
+        by_stage = "/".join(str(sum(1 for r in group if r["stage"] == stage)) for stage in present)
+        by_mode = "/".join(str(sum(1 for r in group if r["mode"] == mode)) for mode in MODES)
         rows.append([name, f"{len(group):,}", by_stage, by_mode,
                      spread([number(r["row"], "skew_ps") for r in with_rows]),
                      spread([number(r["row"], "slack_ps") for r in with_rows]),
                      spread([r["without"] for r in with_rows]),
                      spread([r["estimate_gap"] for r in with_rows])])
-    print(table(["class", "buffers", "stage " + " / ".join(present), "needed in " + " / ".join(MODES),
-                 "skew, FF", "slack, FF", "slack without", "estimate - extracted"], rows))
+    print(table(["class", "buffers", "by stage", "by mode", "skew", "slack", "slack without",
+                 "estimate less extracted"], rows))
 
 
 if __name__ == "__main__":

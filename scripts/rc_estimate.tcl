@@ -17,18 +17,9 @@ foreach file [concat [expr {[info exists macro_libs] ? $macro_libs : {}}] $::env
 }
 source $platform_dir/setRC.tcl
 
-# the detailed routes go, and every net is routed again globally with the
-# flow's layers and reserve, as the stages after the tree estimate them
-set cleared 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-puts "result cleared nets=$cleared"
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -allow_congestion
+# every net routed again globally with the flow's layers and reserve, as
+# the stages after the tree estimate them
+source scripts/reroute.tcl
+reroute_globally $route_adjustment
 estimate_parasitics -global_routing -spef_file $::env(RC_OUT)
 puts "result done"
