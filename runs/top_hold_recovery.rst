@@ -5,8 +5,9 @@ Three builds of the top, each in a build folder of its own with settings
 of its own, on the slice of run ``top_hold_sources`` and from that run's
 placement, were judged at the tree and at the global route against
 release 1.0's build (run ``top_hold_sources``); the third was routed, put
-through the ECO and signed off in part. Its settings are those of commit
-9bcf6e2. Each build kept the thread counts of the flow's settings.
+through the ECO and signed off in part, and a fourth tried a wider hold
+margin in the ECO. The third's settings are those of commit 9bcf6e2. Each
+build kept the thread counts of the flow's settings.
 
 The builds
 ----------
@@ -166,6 +167,16 @@ Where C's 1,400 hold buffers sit
    other, into u_lms                        38       11/0/11/0/16     38/0/0    49.9 (43.5..55.5)     15.1 (5.0..37.8)   -14.9 (-37.7..4.5)       5.2 (-8.8..9.5)
    other, into u_store                      28       21/0/3/0/4       28/0/0    93.8 (37.4..94.4)     10.8 (4.2..29.3)   -63.0 (-73.1..1.0)       1.9 (-10.7..12.6)
    other, into u_window                     85       70/2/8/0/5       85/0/0    21.7 (7.2..32.3)      19.7 (4.7..27.4)   -5.1 (-18.6..13.5)       -1.1 (-11.5..11.0)
+
+A fourth build, D, took C's routed database through the ECO with a hold
+margin of 10 ps instead of 5 ps. It listed 232 endpoints (shift 232,
+``func_12g5`` 133, ``func_25g`` 132) and put in 257 buffers, 1,528 in all,
+with no routing violation. The same partial sign-off gave +6.8 ps of hold at
+FF in every mode (``u_lms/active_set_reg[65]`` to ``active_set_reg[67]/D``)
+against C's +2.2 ps, and +5.2 ps of setup at SS in ``func_25g`` against
+C's +22.0 ps: the ECO routes every net again, which moves the wires of
+paths that it did not list, and its chains cost the setup of the paths
+that they lengthen. The settings stay at 5 ps.
 
 What is left
 ------------
