@@ -58,7 +58,7 @@ top, B: A, chains in the tree's order      groute_hold   +29.8     0         +34
 top, C: B, SRAM clock four levels up       clock         +13.8     0         +31.6      -         not run    -               798
 top, C: B, SRAM clock four levels up       groute_hold   +2.8      0         +33.4      0         not run    -               1,271
 top, C, after the ECO                      final         +22.0     0         +32.7      0         not run    2,468           1,400
-top, D: C, ECO hold margin 10 ps          final         +5.2      0         +33.3      0         not run    -               1,528
+top, D: C, ECO hold margin 10 ps           final         +5.2      0         +33.3      0         not run    -               1,528
 =========================================  ============  ========  ========  =========  ========  =========  ==============  ============
 
 The records of the runs that decided something are the synthesis sweep, the
