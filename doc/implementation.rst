@@ -13,10 +13,15 @@ sizes and margins with the measurements that they come from. Figures are at
 Flow
 ----
 
-The flow drives Yosys and OpenROAD directly. Each level has a setup with its
-settings by stage, and a script for each stage that differs between the
-levels (floorplan, pins, macros, power grid, clock tree, ECO). The stages that
-are the same for both levels are shared. Every stage reads the database of
+The flow drives Yosys and OpenROAD directly. Each level has three settings
+files in ``flow/LEVEL``: ``setup.tcl`` with its settings by stage,
+``clock.tcl`` with its clock-tree plan (the mux cells and their placement,
+root, leaf and macro buffers, balancing, the port-register move, the scan
+stitching after the tree, and the hold repair of the tree stages), and
+``eco.tcl`` with the settings of its engineering change; ``flow.py`` and
+every stage read the three in that order. A level also has a script for each
+stage that differs between the levels (floorplan, pins, macros, power grid).
+The stages that are the same for both levels are shared, in ``flow/lib``. Every stage reads the database of
 the stage before it and saves its own, so a run starts again from the last
 stage whose inputs changed.
 
@@ -43,8 +48,9 @@ resize          a buffer at every port, buffer trees on ``test_mode`` and
                 with ideal clocks
 detail_place    legalization and mirroring
 scan_chains     scan chains stitched by location, lockup latches, gates
-clock           clock mux cells placed and fixed, clock tree, then setup
-                and hold repair at SS and FF in ``func_25g``
+clock           clock mux cells placed and fixed, clock tree, scan chains
+                stitched again in the tree's order (top), then setup and
+                hold repair at SS and FF in ``func_25g``
 clock_hold      hold repair in ``shift``, ``func_12g5`` and ``func_25g``,
                 one session a mode
 groute          global route, then repair against the routed estimate
@@ -52,8 +58,10 @@ groute_hold     hold repair of each mode again, on the routed estimate
 route           detailed route
 eco             on the extracted routes, cells of paths within 15 ps of
                 a setup miss swapped to SLVT (top), a repeater on each
-                net within 10% of the slew limit, and leaf buffers for
-                listed clock pins, with the changed nets routed again
+                net within 10% of the slew limit, hold buffers ahead of
+                each endpoint within 5 ps of a hold miss in any mode
+                (top), and leaf buffers for listed clock pins, with the
+                changed nets routed again
 final           filler and decap cells, extraction, netlist, SPEF, DEF
 report          timing, cell counts, routability estimate and a picture
 abstract        LEF of the slice, Liberty at SS, TT and FF, one session each
@@ -71,8 +79,13 @@ session on the database of the one before: ``shift`` first, where the rx
 and hclk registers share ``scan_clk``, then ``func_12g5``, then
 ``func_25g``, whose setup binds. Each session repairs setup without
 removing buffers, so that the hold buffers of an earlier mode stay, then
-repairs hold at both corners with a margin of 10 ps (25 ps after the top's
-global route, whose routed wires took back up to 23 ps). ``report``,
+repairs hold at both corners with a margin of 10 ps. After the global
+route the top keeps 10 ps as well: over release 1.0's 2,998 endpoints with
+hold buffers, the estimate's hold slack at FF less the extracted one had a
+mean of +1.3 ps and a deviation of 4.6 ps (run ``top_hold_sources``), and
+the top's ECO stage repairs what the routed wires still take back, on the
+extracted routes in every mode. Release 1.0 kept 25 ps there, which put
+2,966 hold buffers on paths that had slack. ``report``,
 ``abstract`` and ``handoff`` load one corner. The thread count of each stage is pinned in the
 setup (8, and 10 for ``route`` and ``eco``).
 
@@ -148,7 +161,18 @@ flops are split by y into eight segments from north to south, and segment k
 feeds slice k/2, chain k mod 2, so that the northern segments hand over to
 the northern slices. Within a segment the flops are grouped by clock tree
 (``hclk`` behind its test mux, or the rx clock behind ``u_clock_mux``, each
-through its clock gates), so that a segment changes tree once at most.
+through its clock gates), so that a segment changes tree once at most, and
+at the top by clock gate within each tree (``scan_order_by_gate``).
+
+At the top, the clock stage stitches each run of a chain (the flops between
+two lockup latches, which share one tree) again once the tree is built
+(``clock_scan_reorder``, ``flow/lib/scan_reorder.tcl``): in the order of
+each flop's clock path from the tree's root to its leaf, and along a snake
+of 10 um columns within a leaf. Scan neighbours then share their leaf or a
+deep branch, whose delay the hold check counts once. Release 1.0's tree
+stage put 595 hold buffers on scan paths; with the stitching, 40 (run
+``top_hold_recovery``). The runs keep their flops, ends and lockup latches,
+and the chains their lengths.
 
 Each change of tree gets a lockup latch (``DLLx1``, open while the launching
 clock is low) on the clock of the flop before it, and so does each handover
@@ -261,20 +285,20 @@ SRAMs                ``u_bank_0`` at (246.780, 109.620), ``u_bank_1`` at
 top cells            1,989 um2 on 8,144 um2 left free, 24%
 ===================  =======================================================
 
-=====  =================================================================  =====
-edge   pins                                                               layer
-=====  =================================================================  =====
-west   ``adc_sample`` beside the slice that takes each symbol, symbol 0   M4
+=====  ===================================================================  =====
+edge   pins                                                                 layer
+=====  ===================================================================  =====
+west   ``adc_sample`` beside the slice that takes each symbol, symbol 0     M4
        to the north. ``rx_fast``, ``rx_slow``, ``scan_clk``,
        ``rx_rst_n`` and ``adc_burst`` in the channel between slices 1
        and 2, at the middle of the edge
-north  ``mac_*``, then ``hclk``, ``hresetn`` and ``ahb_*``, from x =    M5
+north  ``mac_*``, then ``hclk``, ``hresetn`` and ``ahb_*``, from x =        M5
        225.6 to 239.4 um, above the column between the slices and the
        SRAMs
-east   ``ldpc_soft`` in symbol order from the north, then ``ldpc_valid``  M4
+east   ``ldpc_soft`` in symbol order from the north, then ``ldpc_valid``    M4
        south of the SRAMs
-south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``              M5
-=====  =================================================================  =====
+south  ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``                M5
+=====  ===================================================================  =====
 
 The MAC and AHB pins stand together at the east end of the north edge,
 above the column between the slices and the SRAMs, where the sequencer and
@@ -354,11 +378,13 @@ arrival at the slices' clock pins plus the mean latency inside the slice that
 the slice's abstract stage writes beside its SS view
 (``eq_slice_ss_latency.txt``). The SRAM clock pins are taken off before the
 tree is built, since the tree builder would clock them on a macro tree well
-ahead of the registers. Each is then driven by a BUFx4 beside the pin, which
-hangs two levels above the leaf of the nearest register of its own tree. The
-SRAMs are therefore clocked a little early, which spares hold buffers on
+ahead of the registers. Each is then driven by a BUFx12f beside the pin,
+which hangs four levels above the leaf of the nearest register of its own
+tree. The SRAMs are therefore clocked early, which spares hold buffers on
 their inputs (each input needs 50 ps of hold) and costs setup slack that the
-SRAM inputs have.
+SRAM inputs have (about 600 ps at SS). Release 1.0 hung a BUFx4 two levels
+up, and its tree stage put 304 hold buffers on the SRAM inputs; now 2 (run
+``top_hold_recovery``).
 
 The sign-off holds the top's registers on port paths within 5% of the
 period (48 ps) of their own mean. After the tree, such a register clocked
@@ -569,8 +595,12 @@ Routing
 
 ``groute`` first takes out the chains of buffers that setup repair strings
 along a side load of a critical net, then routes on the level's signal
-layers with a layer adjustment of 0.25, and repairs against the routed
-estimate. Both levels repair setup without buffering, by sizing and
+layers with a layer adjustment of 0.25 (25% of each layer kept back), and
+repairs against the routed estimate. Release 1.0's top kept 15% back, since
+with 25% the incremental route after its 2,966 hold buffers of the repair
+overflowed at slice 0's north-east corner; with the hold margin set from the
+estimate's spread, the repair puts in a few dozen and no gcell overflows
+(run ``top_hold_recovery``). Both levels repair setup without buffering, by sizing and
 cloning. The top's repair also inserts no buffer for wire length alone
 (``-max_wire_length 1000``), because such buffers over the slices could not
 be legalized: the slices leave the rows only their channels. The top puts a
@@ -593,7 +623,12 @@ their leaf's driver and them. On the slice that is the reset synchronizer,
 which stands at the west edge beside its reset pin while the other
 registers of its leaf stand 150 um east. Placed at the two flops, the
 buffer came 80 ps later at FF behind the long wire ahead of it and cost the
-synchronizer's scan input 16.8 ps of hold. Every cell already placed is
+synchronizer's scan input 16.8 ps of hold. On the top, sessions of their
+own list, for each of ``shift``, ``func_12g5`` and ``func_25g``, the
+endpoints within 5 ps of a hold miss at SS or FF on the paths session's
+extraction, and each gets a chain of BUFx2 hold buffers (about 11 ps each at
+FF) at its own cell, shortened where the chain would cost more than half of
+the endpoint's setup slack at SS (about 30 ps a buffer). Every cell already placed is
 locked while the new cells are legalized, and only the nets whose pins
 changed lose their wires before an incremental global route and a detailed
 route. On the top the incremental detailed route stopped twice with

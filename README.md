@@ -177,5 +177,6 @@ the project's own scripts measure it (`make own-checks`).
 | `make analyses` | the specification's analyses (IR drop across the levels, buses, mux synchronizers, power, fixed loops) on the built levels |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` on each level (the slice's beside the top's flow) and the project's own checks and hand-off views beside the top's sign-off |
 | `make own-checks` | the project's own checks on the built results |
+| `make hold-buffers` | where the top's hold buffers come from: each one's stage, path, mode, skew and slack, and the global route's estimate of its slack against the extraction |
 | `bash scripts/run_bench.sh 3 4 5 6 7` | the bench at every allowed `LINEAR_TAPS` |
 | `make sweep` | synthesis of both levels at every allowed `LINEAR_TAPS` |
