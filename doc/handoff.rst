@@ -340,43 +340,52 @@ exited with 1. With the library inside the copy renamed to
 Sign-off figures
 ----------------
 
-The figures in this section and the next are those of the release build
-(runs ``slice_release``, flow of commit ecea875, and ``top_release``, flow
-of commit e05993e, on the RTL of the freeze; record ``release_1_0``) and of
-their whole sign-off runs.
+The figures in this section and the next are those of the release 1.1
+build (``make signoff`` on a clean clone of commit 9bcf6e2, record
+``release_1_1``) and of its whole sign-off runs. Its slice equals release
+1.0's (runs ``slice_release``, ``release_1_0``) to the last digit of its
+sign-off figures.
 
-The slice's run ended ``SIGNOFF PASS`` with 26 checks passed, and a second
+The slice's run ended ``SIGNOFF PASS`` with 27 checks passed, and a second
 run with ``--release`` on the same build with 28. ``signoff run`` on the
 routed top ended ``SIGNOFF PASS`` with 29 checks passed (slack, clocks,
 electrical, DRC, LVS, routing, IR drop, power, constraints, equivalence,
-gate-level simulation, crossings, SDC, mutants, coverage and the slice's
-verdict among them).
+gate-level simulation, crossings, SDC, mutants, coverage, the lock and the
+slice's verdict among them).
 
 =================================  ===========  ===========  ===========
 figure                             SS           TT           FF
 =================================  ===========  ===========  ===========
-setup slack, ``func_25g``          +93.7 ps     +222.6 ps    +286.1 ps
-setup slack, ``func_12g5``         +163.3 ps    +335.0 ps    +356.1 ps
-setup slack, ``shift``             +20.7 ps     +65.3 ps     +90.3 ps
-hold slack, every mode             +41.4 ps     +27.4 ps     +9.5 ps
-port skew, ``rx_fast``             39.5 ps      35.7 ps      33.9 ps
+setup slack, ``func_25g``          +22.0 ps     +276.0 ps    +327.1 ps
+setup slack, ``func_12g5``         +194.2 ps    +340.2 ps    +359.0 ps
+setup slack, ``shift``             +28.6 ps     +70.9 ps     +94.6 ps
+hold slack, functional modes       +32.7 ps     +17.2 ps     +4.2 ps
+hold slack, ``shift``              +32.7 ps     +17.2 ps     +2.2 ps
+port skew, ``rx_fast``             22.0 ps      20.4 ps      19.7 ps
 =================================  ===========  ===========  ===========
 
 ==================================  =========================================
 figure                              value
 ==================================  =========================================
 static IR drop                      1.38% (9.7 mV), limit 1.5%, at slice 0
-power at TT                         64.0 mW with the four slices at their
+power at TT                         63.5 mW with the four slices at their
                                     own run's power (10.84 mW each)
-worst slew, SS                      307.8 ps (limit 320 ps)
-clock-pin slew, TT                  40.8 ps (limit 60 ps)
+worst slew, SS                      308.1 ps (limit 320 ps)
+clock-pin slew, TT                  26.8 ps (limit 60 ps)
 rate switch                         at most 4.0 ``rx_slow`` cycles, shortest
                                     phase 467 ps at SS and 477 ps at FF
 scan shift                          8 chains of 2,007 or 2,008 flops through
                                     13 lockup latches, no wrong bit
-insertion delay, pin to flop        431.1 ps at SS (limit 600 ps); inside
+insertion delay, pin to flop        439.7 ps at SS (limit 600 ps); inside
                                     the slice 332.6 ps (limit 350 ps)
+hold buffers                        1,400 at the top, 1,092 in each slice
 ==================================  =========================================
+
+Release 1.1 changed the top's scan chain order (the chains are stitched in
+the clock tree's order after the tree; each keeps its length and lockup
+latches, so the tester's patterns must be generated from this netlist) and
+its SRAMs' clock, which now comes from higher up the tree and reaches them
+earlier. Its pins, outline, grid and constraints are release 1.0's.
 
 The slice's clock mux gates take the clock pins' own nets, so a slice
 register is clocked about 30 ps sooner after the slice's pin than in the
@@ -389,12 +398,13 @@ Known limitations
 Both levels are signed off. ``signoff/pending`` holds no open row; the
 open items stand with their figures in the README.
 
-* Hold at FF has +9.5 ps at the top and +1.0 ps in the slice. The top's
-  worst slew at SS is 307.8 ps of its 320 ps, and its port skew on
-  ``rx_fast`` 39.5 ps of 48.2 ps.
-* In ``shift`` the clock-gating setup check of the top's mux gate
-  (``u_clock_mux/en_fast_reg`` to ``u_fast_and/B``) keeps +20.7 ps at SS.
-* The top holds 5,595 hold buffers.
+* Hold at FF has +2.2 ps at the top (in ``shift``, an ADC input; +4.2 ps
+  in the functional modes) and +1.0 ps in the slice. The top's setup at SS
+  in ``func_25g`` is +22.0 ps, and its worst slew at SS 308.1 ps of its
+  320 ps.
+* The top holds 1,400 hold buffers; 658 of them stand on the ADC and MAC
+  inputs, whose hold budget counts from the mean clock arrival of all
+  registers.
 * The Liberty carries no scan arcs, so the chip times shift by the budgets
   above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view

@@ -1,6 +1,17 @@
 Congestion and the buses into the slices
 ========================================
 
+Release 1.1 build
+-----------------
+
+``make analyses`` (5 passed, 0 failed, 02:00 to 02:10 UTC on 2026-12-23) on the release 1.1 build, the one-command ``make signoff`` of commit 9bcf6e2 (record ``release_1_1``), after both levels' sign-off runs had written their reports. No overflow at either level. The
+slice uses 32.45% of its routing resources (M2 57.12%), the top 15.38%
+(M3 23.22%, M7 5.64%; 168,806 um routed on M2 to M7). The buses into the
+slices keep, in ``func_25g``, at least 468.3 ps of setup (``u_slice_3``'s
+``win_sample``, whose longest net is 139.0 um) and 156.8 ps of hold
+(``u_slice_3``'s ``coef_value``), and in ``func_12g5`` 1,408.8 ps and
+149.3 ps. Every bus passed.
+
 Final build
 -----------
 

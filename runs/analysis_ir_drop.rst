@@ -1,6 +1,17 @@
 Static IR drop across both levels
 =================================
 
+Release 1.1 build
+-----------------
+
+``make analyses`` (5 passed, 0 failed, 02:00 to 02:10 UTC on 2026-12-23) on the release 1.1 build, the one-command ``make signoff`` of commit 9bcf6e2 (record ``release_1_1``), after both levels' sign-off runs had written their reports. With each SRAM
+at 3 mW and each slice at 10.84 mW, the top's power is 57.66 mW, and the
+drop at a slice cell is 10.789 mV on VDD (1.541%) and 10.812 mV on VSS
+(1.545%) at ``u_slice_0``, against 2% per rail: the top's 9.189 / 9.312 mV
+at that slice's supply pins plus the slice's own 1.600 / 1.500 mV. The
+top's worst node is 9.190 mV on VDD (1.313%) and 9.312 mV on VSS (1.330%),
+against 1.5%. Every item passed.
+
 Final build
 -----------
 

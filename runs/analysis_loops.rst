@@ -1,6 +1,13 @@
 Datapath latency and training loop from the bench
 =================================================
 
+Release 1.1 build
+-----------------
+
+``make analyses`` (5 passed, 0 failed, 02:00 to 02:10 UTC on 2026-12-23) on the release 1.1 build, the one-command ``make signoff`` of commit 9bcf6e2 (record ``release_1_1``), after both levels' sign-off runs had written their reports. The datapath latency is 10
+cycles (limit 12) from ``test=workload`` at both rates and the training
+loop 4 cycles (limit 8) from ``test=training``; both passed.
+
 Final build
 -----------
 

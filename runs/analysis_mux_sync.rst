@@ -1,6 +1,16 @@
 Settling time of the clock mux synchronizers
 ============================================
 
+Release 1.1 build
+-----------------
+
+``make analyses`` (5 passed, 0 failed, 02:00 to 02:10 UTC on 2026-12-23) on the release 1.1 build, the one-command ``make signoff`` of commit 9bcf6e2 (record ``release_1_1``), after both levels' sign-off runs had written their reports. In the functional modes the
+shortest settling time is 815.0 ps, at the slices' ``u_fast_select_sync``
+(``hclk`` to ``rx_fast``) in ``func_12g5``; the top's own keep 847.1 ps and
+more in ``func_25g``. In ``shift``, whose 300 ps setup uncertainty the
+analysis counts, the shortest is 576.3 ps in the slices and 577.1 ps at the
+top, against 964.5 ps. All 60 synchronizer rows passed.
+
 Final build
 -----------
 

@@ -1,6 +1,17 @@
 Power at TT in both rates
 =========================
 
+Release 1.1 build
+-----------------
+
+``make analyses`` (5 passed, 0 failed, 02:00 to 02:10 UTC on 2026-12-23) on the release 1.1 build, the one-command ``make signoff`` of commit 9bcf6e2 (record ``release_1_1``), after both levels' sign-off runs had written their reports. At TT in ``func_25g`` from
+the sign-off: each slice 10.843 mW (2.293 mW in its clock tree), the top's
+own cells 8.292 mW (3.975 mW, 47.9%, in its clock trees) and the SRAMs
+11.83 mW (5.83 mW of it from their views); 63.50 mW for the block in the
+sign-off's total (64.01 mW in release 1.0). From the RTL's activity the top
+takes 8.659 mW in ``func_25g`` and 4.633 mW in ``func_12g5``; the top's
+scaled sign-off in ``func_12g5`` is 4.444 mW.
+
 Final build
 -----------
 

@@ -59,6 +59,10 @@ top, C: B, SRAM clock four levels up       clock         +13.8     0         +31
 top, C: B, SRAM clock four levels up       groute_hold   +2.8      0         +33.4      0         not run    -               1,271
 top, C, after the ECO                      final         +22.0     0         +32.7      0         not run    2,468           1,400
 top, D: C, ECO hold margin 10 ps           final         +5.2      0         +33.3      0         not run    -               1,528
+slice, release 1.1, one command            final         +6.9      0         +30.7      0         0          6,963           1,092
+top, release 1.1, one command              clock         +13.8     0         +31.6      -         not run    -               798
+top, release 1.1, one command              groute_hold   +2.8      0         +33.4      0         not run    -               1,271
+top, release 1.1, one command              final         +22.0     0         +32.7      0         0          2,468           1,400
 =========================================  ============  ========  ========  =========  ========  =========  ==============  ============
 
 The records of the runs that decided something are the synthesis sweep, the
@@ -69,7 +73,8 @@ repair pass (``slice_repair``, ``top_repair``), and the final build of
 each level (``slice_final``, ``top_final``) with its release runs
 (``release_runs``), the release build (``slice_release``, ``top_release``,
 ``release_1_0``), and the recovery of the top's hold buffers
-(``top_hold_sources``, ``top_hold_recovery``). The last column counts the
+(``top_hold_sources``, ``top_hold_recovery``) and release 1.1
+(``release_1_1``). The last column counts the
 level's hold buffers at the end of the row's stage, from the stages' logs;
 a dash where the run's record did not count them. The top's
 routed row is the flow's own report on the extracted routes; the

@@ -10,52 +10,48 @@ holds the sample window, a sign-error LMS engine that trains on each burst's
 preamble, the burst sequencer, a per-ONU coefficient store of two 256x128
 SRAMs and an AHB-Lite slave.
 
-![routed manama_eq, run top_release](runs/top_release.png)
+![routed manama_eq, build C of run top_hold_recovery, which the release 1.1 build equals](runs/top_hold_recovery.png)
 
 ## Status
 
-Both levels are **signed off** on one build, the release build.
-`make signoff` on a clean clone of commit 1f8cd4a with an empty build
-folder built both levels from the committed files, signed each off, ran
-the own checks and wrote the hand-off views, as one command: exit status
-0 after 4 hours 10 minutes (record `release_1_0`). Its sign-off figures
-equal, to the last digit, those of the first release build, which was
-finished by hand after the top's clock stage stopped (runs
-`slice_release` and `top_release`, flows of commits ecea875 and e05993e;
-the later flow commits were made to leave those results as they were, and
-the one-command run on the flow of commit 1f8cd4a shows that they do).
-`signoff run --release` on the one-command build ended `SIGNOFF PASS` at
-both levels (28 and 30 checks). Release 1.0 carries the tag `v1.0`. The figures below are those of that
-build and of the one-command run alike.
+Release 1.1 is commit 9bcf6e2 as built; the commits after it add records
+and documents. Both levels are **signed off** on one build: `make signoff`
+on a clean clone of commit 9bcf6e2 with an empty build folder built both
+levels from the committed files, signed each off, ran the own checks and
+wrote the hand-off views, as one command: exit status 0 after 2 hours 14
+minutes (record `release_1_1`). On that build, `make analyses` passed 5 of
+5, `make check-handoff` found 0 misses, and `signoff run --release` of the
+slice ended `SIGNOFF PASS` with 28 checks. Release 1.0 is commit f16fdf6
+(record `release_1_0`); the repository keeps no tags.
 
-- `eq_slice`: `SIGNOFF PASS`, 27 checks passed in the one-command run
-  (26 in the first release build, whose clone had no lock folder beside
-  it). Setup +6.9 ps at SS in `func_25g`, hold +1.0 ps
-  at FF, worst slew 285.7 ps at SS (limit 320), clock-pin slew 41.2 ps at
-  TT (limit 60). A second run with `--release` on the same build, with the
-  lock folder beside the clone, ended `SIGNOFF PASS` with 28 checks (lock
-  and record among them).
+What changed since release 1.0: the top's hold buffers were recovered at
+their causes (runs `top_hold_sources` and `top_hold_recovery`): the scan
+chains are ordered by clock gate and stitched again in the clock tree's
+order after the tree, the SRAMs' clock comes from four levels above the
+leaf through a strong buffer, the repairs after the global route keep a
+10 ps hold margin set from the estimate's spread against the extraction
+(25 ps before), and the ECO stage repairs hold on the extracted routes in
+every mode. The top now holds 1,400 hold buffers (5,595), its global route
+keeps 25% of each layer back with no overflow (15% before), its own
+standard-cell area is 2,351.6 um2 in the sign-off (2,651.4) and the
+block's power at TT in `func_25g` 63.50 mW (64.01). Each level's
+clock-tree plan and ECO settings now stand in `flow/LEVEL/clock.tcl` and
+`flow/LEVEL/eco.tcl`. No RTL changed, and the testbench and its vectors
+are locked as released in 1.0. The slice's build is release 1.0's: its
+sign-off figures in `runs/signoff.csv` came out unchanged to the last digit.
+
+- `eq_slice`: `SIGNOFF PASS`, 27 checks passed (28 with `--release`).
+  Setup +6.9 ps at SS in `func_25g`, hold +1.0 ps at FF, worst slew
+  285.7 ps at SS (limit 320), clock-pin slew 41.2 ps at TT (limit 60).
 - `manama_eq`: `SIGNOFF PASS`, 29 checks passed, the slice's verdict
-  (levels) and the lock among them. Setup +93.7 ps at SS in `func_25g`,
-  hold +9.5 ps at FF, port skew on `rx_fast` 39.5 ps (limit 48.2), worst
-  slew 307.8 ps at SS, clock-pin slew 40.8 ps at TT, static drop 1.38%.
-  A second run with `--release` on the same build ended `SIGNOFF PASS`
-  with 30 checks (the record check among them).
+  (levels) and the lock among them. Setup +22.0 ps at SS in `func_25g`,
+  hold +2.2 ps at FF (in `shift`, an ADC input; +4.2 ps in the functional
+  modes), port skew on `rx_fast` 22.0 ps (limit 48.2), worst slew 308.1 ps
+  at SS, clock-pin slew 26.8 ps at TT, static drop 1.38%.
 
-The slice's clock stage now connects the clock mux's gates to the clock
-pins' own nets, without the tree builder's two buffers ahead of them, which
-took about 30 ps off every register's clock: the slice's insertion delay is
-332.6 ps against 350 ps (363.9 ps in the earlier signed-off build of runs
-`slice_final` and `top_final`). `make own-checks` on the two routed levels
-of the release build: 8 passed, 0 missed. Both sign-off runs are recorded
-in `runs/signoff.csv`; the one-command run wrote the same file again.
-
-The figures below come from the release build, runs `slice_release` and
-`top_release`, with the runs named in the table (records in `runs/`).
-Figures of earlier runs name those runs. The specification's analyses
-(`make analyses`) passed on the release build as well (5 passed, 0 failed,
-record `release_1_0`); their own records give the figures of the build of
-runs `slice_final` and `top_final`.
+The figures below come from the release 1.1 build (record `release_1_1`)
+and, for the slice, from the release build of runs `slice_release`, which
+it equals; figures of earlier runs name those runs.
 
 RTL freeze is declared at commit bcaff6c. Later RTL changes need a reason
 from a report, a review or a failing test. No RTL changed after the freeze:
@@ -76,55 +72,71 @@ cell count, so the design uses three taps, the value nearest the estimate.
 | training convergence (R1) | mean error under a tenth of the first word's | 304 to 14 (0.046) over 400 words | model test, bench `test=training` |
 | setup, slice, routed, with OCV | met in every mode and corner | func_25g +6.9 ps at SS, +194 ps at TT, +234 ps at FF; func_12g5 +109 ps and shift +46 ps (the mux's clock-gating check) at SS | `slice_release` |
 | hold, slice, routed | met in every mode and corner | +30.7 / +15.0 / +1.0 ps at SS / TT / FF in every mode | `slice_release` |
-| setup, top, routed | met in every mode and corner | func_25g +93.7 ps at SS, +223 ps at TT, +286 ps at FF; func_12g5 +163 ps and shift +20.7 ps (the mux's clock-gating check) at SS | `top_release` |
-| hold, top, routed | met in every mode and corner | +41.4 / +27.4 / +9.5 ps at SS / TT / FF in every mode | `top_release` |
+| setup, top, routed | met in every mode and corner | func_25g +22.0 ps at SS, +276 ps at TT, +327 ps at FF; func_12g5 +194 ps and shift +28.6 ps (the mux's clock-gating check) at SS | `release_1_1` |
+| hold, top, routed | met in every mode and corner | +32.7 / +17.2 ps at SS / TT in every mode; +4.2 ps at FF in the functional modes and +2.2 ps in shift | `release_1_1` |
 | outline, slice | at most 10,700 um2 | 230.958 x 46.170 um, 10,663 um2 | `slice_release` |
 | outline, top | at most 58,500 um2, about 3:2 | 293.598 x 197.100 um, 57,868 um2 (1.49 to 1) | `top_release` |
 | slice utilization | 62% | 62.0% at floorplan, 67.2% routed | `slice_release`, `scripts/check_floorplan.py` |
 | top channels | at most 10 um | 1.35, 3.51 and 1.35 um, routed | `scripts/check_floorplan.py` |
-| SLVT share | at most 32% of cells | slice 22.9%, top 8.7%, routed | `slice_release`, `top_release`, `scripts/slvt_share.py` |
+| SLVT share | at most 32% of cells | slice 22.9%, top 10.8%, routed | `slice_release`, `release_1_1`, `scripts/slvt_share.py` |
 | insertion delay, slice | at most 350 ps | 332.6 ps at SS (a gradient register), mean 299.3 ps | `slice_release`, `scripts/clock_tree.py` |
 | skew, slice | at most 80 ps | 64.9 ps at SS | `slice_release`, `scripts/clock_tree.py` |
-| insertion delay, block pin to flop | at most 600 ps | 431.1 ps at SS (a top register), mean 374.5 ps; the slices' registers 341.4 to 420.2 ps | `top_release`, `scripts/clock_tree.py` |
-| port registers across the hierarchy | within 100 ps in both functional modes | 75.7 ps at SS in func_25g (330.7 to 406.5 ps); shift, not a target, 113.5 ps at SS | `top_release`, `scripts/clock_tree.py` |
-| flat timing across both levels | met | setup met in every mode (+6.9 ps at SS in func_25g, inside the slice); hold +1.0 ps at FF in the functional modes and +25.0 / +4.1 ps at SS / FF in shift; paths across the hierarchy keep +34.3 ps and more | `top_release`, `scripts/flat_timing.py` |
-| clock slew at TT | at most 60 ps | slice 41.2 ps, top 40.8 ps | `slice_release`, `top_release` |
-| hold buffers | a figure of each run | slice 1,092, top 5,595 (5,323 in `top_final`; 2,392 in `top_closure`, with 10 ps of hold margin after the global route in place of 25) | `slice_release`, `top_release` |
+| insertion delay, block pin to flop | at most 600 ps | 439.7 ps at SS (a top register), mean 350.9 ps; the slices' registers 334.6 to 412.5 ps | `release_1_1`, `scripts/clock_tree.py` |
+| port registers across the hierarchy | within 100 ps in both functional modes | 69.5 ps at SS in func_25g (327.9 to 397.3 ps), 69.9 ps in func_12g5; shift, not a target, 103.3 ps at SS | `release_1_1`, `scripts/clock_tree.py` |
+| flat timing across both levels | met | setup met in every mode (+6.9 ps at SS in func_25g, inside the slice); hold +1.0 ps at FF in the functional modes and +31.7 / +1.3 ps at SS / FF in shift; paths across the hierarchy keep +22.4 ps and more | `release_1_1`, `scripts/flat_timing.py` |
+| clock slew at TT | at most 60 ps | slice 41.2 ps, top 26.8 ps | `slice_release`, `release_1_1` |
+| hold buffers | a figure of each run; top at most 2,800 in release 1.1 | slice 1,092, top 1,400 (5,595 in release 1.0): 798 at the tree, 274 in clock_hold, 35 after the global route, 164 in groute_hold, 129 in the ECO | `slice_release`, `release_1_1`, `top_hold_recovery` |
 | spare cells | about 1% of the cells | slice 480 (0.9%), top 210 (1.1% of its own cells), tie cells not counted | `slice_final`, `top_final` (the release build's spare lists have as many lines) |
-| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7 | `slice_release`, `top_release` |
-| static IR drop | slice 0.5%, top 1.5% | slice 0.23%, top 1.38% with the slices' own power | `slice_release`, `top_release` |
-| power | - | slice 10.84 mW at TT; top 64.0 mW at TT with the four slices, each at its own run's power | `slice_release`, `top_release` |
-| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice and top: at most 4.0 cycles; shortest phase 467 ps at SS and 477 ps at FF | `top_release`, `scripts/rate_switch.py` |
-| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops; routed top: 8 chains of 2,007 or 2,008 through 13 lockup latches; no wrong bit | `top_release`, `scripts/scan_shift.py` |
-| reset, four-state | no control output unknown | routed slice and routed top: none unknown | `top_release`, `scripts/reset_sim.py` |
+| layers | slice M1-M6, top to M7, M8-M9 power | slice routed on M2 to M6, top on M2 to M7, 25% of each layer kept back in the top's global route with no overflow | `slice_release`, `release_1_1` |
+| static IR drop | slice 0.5%, top 1.5% | slice 0.23%, top 1.38% with the slices' own power | `slice_release`, `release_1_1` |
+| power | below release 1.0's 64.01 mW in release 1.1 | slice 10.84 mW at TT; block 63.50 mW at TT in func_25g with the four slices, each at its own run's power | `slice_release`, `release_1_1` |
+| rate switch | within 64 rx_slow cycles, no phase under 450 ps | routed slice and top: at most 4.0 cycles; shortest phase 467 ps at SS and 477 ps at FF | `release_1_1`, `scripts/rate_switch.py` |
+| scan shift | every chain shifts | routed slice: 2 chains of 1,647 flops; routed top: 8 chains of 2,007 or 2,008 through 13 lockup latches; no wrong bit | `release_1_1`, `scripts/scan_shift.py` |
+| reset, four-state | no control output unknown | routed slice and routed top: none unknown | `release_1_1`, `scripts/reset_sim.py` |
 | cells, slice | about 28,000 | 51,165 synthesized, 53,677 routed | `slice_release` |
 | coverage, lines and branches | 90% | top 99.8% and 99.5%, slice 100% and 100% | `signoff` coverage |
 | mutants | 26 of 30 and 14 of 20 | top 30 of 30 and 20 of 20, slice 28 of 30 and 18 of 20 | `signoff` mutants |
 
-Closed in the release build (runs `slice_release` and `top_release`): the
-slice's insertion delay (332.6 ps against 350 ps; the clock mux's gates now
-take the clock pins' own nets), with the top's clock-pin slew (40.8 ps at
-TT) and hold at FF (+9.5 ps) better than before. The final build before it
-closed the top's port skew on `rx_fast` and the slew of the `cfg_target`
-drivers, the repair pass the slice's sign-off, the top's hold at FF and in
-shift, the top's `scan_out` pins in shift, the `test_mode` wire-buffer chain
-and the AHB outputs' slew, and the closure pass hold repair in every mode,
-the port buffers, the clock muxes beside the clock pins, the top's setup,
-the review cases S2 to S6 and the hand-off views of the top.
+Closed in release 1.1 (records `top_hold_recovery` and `release_1_1`):
+the top's hold buffers (1,400 against 5,595, target 2,800), its global
+route with 25% of each layer kept back and no overflow, the congestion spot
+at slice 0's north-east corner (it cleared with the buffers that crowded
+it; the floorplan there is unchanged), the top's area and the block's
+power below release 1.0's, the top's port skew on `rx_fast` (22.0 ps
+against 39.5 ps), its clock-pin slew (26.8 ps against 40.8 ps), the shift
+mux's clock-gating setup (+28.6 ps against +20.7 ps), and the analysis
+records, which now give the release build's figures. Closed in release 1.0
+(runs `slice_release` and `top_release`): the slice's insertion delay
+(332.6 ps against 350 ps; the clock mux's gates take the clock pins' own
+nets); earlier builds closed the top's port skew and `cfg_target` slew,
+the slice's sign-off, the top's hold at FF and in shift, its `scan_out`
+pins in shift, the `test_mode` wire-buffer chain, the AHB outputs' slew,
+hold repair in every mode, the port buffers, the clock muxes beside the
+clock pins, the top's setup, the review cases S2 to S6 and the hand-off
+views of the top.
 
 Open, with figures in the run records:
-- the top's hold buffers, 5,595, which the 25 ps margin after the global
-  route brings in;
-- weaknesses with little margin: hold +1.0 ps at FF in the slice (flat hold
-  +1.0 ps) and +9.5 ps at the top; the top's worst slew at SS, 307.8 ps of
-  320 ps; its port skew on `rx_fast`, 39.5 ps of 48.2 ps; in `shift`, the
-  clock-gating setup check at the top's mux gate, +20.7 ps at SS (+46.4 ps
-  in the slice, 69.0 ps before its clock pins' buffers were taken out);
-- the top's global route keeps 15% of each layer back, not 25%: with 25%
-  the gcells at slice 0's north-east corner overflowed after hold repair
-  (record `top_release`), a spot that a floorplan change (the AHB pins, or
-  a keep-out in the strip above slice 0) would relieve;
-- the port-register spread across the hierarchy in `shift`, 113.5 ps at SS,
+- hold margins: +1.0 ps at FF in the slice (flat hold +1.0 ps) and +2.2 ps
+  at the top (in `shift`, an ADC input; +4.2 ps in the functional modes),
+  against +9.5 ps at the top in release 1.0. The ECO's hold margin of 5 ps
+  on the flow's own extraction gives it; 10 ps gave +6.8 ps of hold but
+  cost the top's setup, +5.2 ps against +22.0 ps (build D of
+  `top_hold_recovery`), so the release keeps 5 ps;
+- the top's setup at SS in `func_25g`, +22.0 ps, against +93.7 ps in
+  release 1.0; its worst slew at SS, 308.1 ps of 320 ps;
+- 658 of the top's hold buffers sit on the ADC and MAC inputs, whose west
+  column's capture registers are clocked late against the input delay's
+  reference register (behind level-5 branch buffers in the channels
+  between the slices), and 519 on paths into `u_ahb` needed in `shift`
+  alone, where the AHB tree comes about 90 ps after the rx tree on
+  `scan_clk`. A tree of its own for the west column and a balance of the
+  two trees in shift are the fixes at the cause; neither was tried;
+- the global route's estimate was measured against the extraction net by
+  net (capacitance 0.93 and resistance 0.84 of the estimate, weighted, with
+  a wide spread on short nets; run `top_hold_sources`) but its layers'
+  values were not scaled: the hold margin after the global route was set
+  from the spread of the hold slack instead;
+- the port-register spread across the hierarchy in `shift`, 103.3 ps at SS,
   which the specification does not bound (its skew targets are for the
   functional modes) and which `scripts/clock_tree.py` prints unjudged;
 - a preamble that starts after symbol 0 of its first word is outside the
@@ -134,11 +146,7 @@ Open, with figures in the run records:
   request is still up; the data are right, and the interface description
   does not settle which behaviour is intended (testbench manual, limits);
 - the cell count, about twice the specification's estimate at every tap
-  count (the locked size limit still holds);
-- the analysis records give the figures of the build of runs
-  `slice_final` and `top_final`; on the release build, `make analyses`
-  passed (record `release_1_0`), and its figures there are in that record
-  only.
+  count (the locked size limit still holds).
 
 ## Layout of the repository
 
