@@ -79,7 +79,8 @@ synchronizer 794.4 ps in ``func_12g5``, as on the first release build.
 
 Release 1.0 is the commit that records this run; it differs from the
 built commit 1f8cd4a only in ``runs/``, ``README.md`` and
-``doc/handoff.rst``, and carries the tag ``v1.0``.
+``doc/handoff.rst``. Release 1.0 is named by that commit, f16fdf6; the
+repository keeps no tags.
 
 An earlier attempt, on commit ecea875
 -------------------------------------
