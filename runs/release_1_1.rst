@@ -61,6 +61,18 @@ in ``func_25g`` at SS and, in ``shift``, the clock-gating check at the
 mux gate, +28.6 ps. ``hold_slack_ns`` is ``shift`` at FF, an ADC input;
 +4.2 ps in the functional modes.)
 
+The worst setup and hold path of each mode, from the top's report:
+
+.. code-block:: text
+
+   setup/func_25g/SS      +22.0 ps    u_reset_sync/u_sync/stage_reg[1]/QN to u_lms/active_set_reg[5]/D
+   hold/func_25g/FF       +4.2 ps     u_store/access_data_reg[44]/QN to u_store/command_data_reg[44]/D
+   setup/func_12g5/SS     +194.2 ps   u_slice_0/soft_valid to u_output/ldpc_soft_reg[9]/D
+   hold/func_12g5/FF      +4.2 ps     u_store/access_data_reg[44]/QN to u_store/command_data_reg[44]/D
+   gating_setup/shift/SS  +28.6 ps    u_clock_mux/en_fast_reg/QN to u_clock_mux/u_fast_and/B
+   setup/shift/SS         +61.1 ps    u_clock_mux/en_fast_reg/QN to u_clock_mux/u_slow_other_sync/stage_reg[0]/D
+   hold/shift/FF          +2.2 ps     adc_sample[32] to u_window/word_t1_reg[32]/D
+
 The targets of the release
 --------------------------
 
@@ -90,7 +102,8 @@ SLVT share, top                            8.7%                 10.8% (32%)
 The congestion maps of the global route before and after stand in run
 ``top_hold_recovery`` (``top_hold_congestion_before.png`` and
 ``top_hold_congestion_after.png``); the layout picture of the top is
-``top_hold_recovery.png``, of build C, which this build equals.
+``top_hold_recovery.png``, of build C; the release build's own picture
+(``reports/final_SS.png``) is the same file, byte for byte.
 
 The own checks
 --------------
