@@ -348,7 +348,8 @@ sign-off figures.
 
 The slice's run ended ``SIGNOFF PASS`` with 27 checks passed, and a second
 run with ``--release`` on the same build with 28. ``signoff run`` on the
-routed top ended ``SIGNOFF PASS`` with 29 checks passed (slack, clocks,
+routed top ended ``SIGNOFF PASS`` with 29 checks passed, and with
+``--release`` with 30 (slack, clocks,
 electrical, DRC, LVS, routing, IR drop, power, constraints, equivalence,
 gate-level simulation, crossings, SDC, mutants, coverage, the lock and the
 slice's verdict among them).

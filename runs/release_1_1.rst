@@ -136,6 +136,15 @@ recorded (01:12 to 01:49, 36 minutes, beside the top's sign-off):
    SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, macros,
    antenna, rebuilt, levels, faults
 
+``signoff run signoff/manama_eq.toml --release -j 6 --out
+build/signoff/manama_eq_release``, once ``make signoff`` had ended (01:59 to
+02:43, beside ``make analyses``):
+
+.. code-block:: text
+
+   SIGNOFF PASS manama_eq: 30 passed; not applicable: frozen, antenna,
+   rebuilt, faults
+
 ``bash .ci/run`` on another clean clone, of commit 2da852a (the built
 commit with the records, the run table, the hold-buffer script's classes and
 the picture and correlation scripts' shared re-route), ended ``6 passed, 0

@@ -20,8 +20,9 @@ on a clean clone of commit 9bcf6e2 with an empty build folder built both
 levels from the committed files, signed each off, ran the own checks and
 wrote the hand-off views, as one command: exit status 0 after 2 hours 14
 minutes (record `release_1_1`). On that build, `make analyses` passed 5 of
-5, `make check-handoff` found 0 misses, and `signoff run --release` of the
-slice ended `SIGNOFF PASS` with 28 checks. Release 1.0 is commit f16fdf6
+5, `make check-handoff` found 0 misses, and `signoff run --release` ended
+`SIGNOFF PASS` at both levels, with 28 checks for the slice and 30 for the
+top. Release 1.0 is commit f16fdf6
 (record `release_1_0`); the repository keeps no tags.
 
 What changed since release 1.0: the top's hold buffers were recovered at
@@ -44,7 +45,8 @@ sign-off figures in `runs/signoff.csv` came out unchanged to the last digit.
   Setup +6.9 ps at SS in `func_25g`, hold +1.0 ps at FF, worst slew
   285.7 ps at SS (limit 320), clock-pin slew 41.2 ps at TT (limit 60).
 - `manama_eq`: `SIGNOFF PASS`, 29 checks passed, the slice's verdict
-  (levels) and the lock among them. Setup +22.0 ps at SS in `func_25g`,
+  (levels) and the lock among them (30 with `--release`). Setup +22.0 ps
+  at SS in `func_25g`,
   hold +2.2 ps at FF (in `shift`, an ADC input; +4.2 ps in the functional
   modes), port skew on `rx_fast` 22.0 ps (limit 48.2), worst slew 308.1 ps
   at SS, clock-pin slew 26.8 ps at TT, static drop 1.38%.
