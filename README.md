@@ -46,8 +46,7 @@ sign-off figures in `runs/signoff.csv` came out unchanged to the last digit.
   285.7 ps at SS (limit 320), clock-pin slew 41.2 ps at TT (limit 60).
 - `manama_eq`: `SIGNOFF PASS`, 29 checks passed, the slice's verdict
   (levels) and the lock among them (30 with `--release`). Setup +22.0 ps
-  at SS in `func_25g`,
-  hold +2.2 ps at FF (in `shift`, an ADC input; +4.2 ps in the functional
+  at SS in `func_25g`, hold +2.2 ps at FF (in `shift`, an ADC input; +4.2 ps in the functional
   modes), port skew on `rx_fast` 22.0 ps (limit 48.2), worst slew 308.1 ps
   at SS, clock-pin slew 26.8 ps at TT, static drop 1.38%.
 
