@@ -225,6 +225,139 @@ the testbench description, section Probes).
        times at 25G
      - Already handled
 
+Coefficient hold
+----------------
+
+Release 1.2 adds ``TRAIN_CFG.hold`` (specification, section Coefficient
+hold) as a metal-only change on release 1.1's routed top. The change was
+read by a reviewer who had not written it, before any script of the change
+was written. The reviewer worked a commit, an announcement for the same
+ONU, an rx reset and a rate switch, each during a held burst, and the hold
+set and cleared between bursts, through the RTL, ran the project's bench on
+the patched RTL, and ran a directed bench of the sequencer, the LMS and the
+store. Rows H2 to H6 are the cases found in the plan of the change, and H7
+to H11 what the review found. Bench runs are those of the change's patched
+copy (``eco/hold/change.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 25 24 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - H1
+     - Case S2: a burst whose preamble starts after symbol 0 of its first
+       word trains on noise and writes the worse row back, and software has
+       no way to keep the row while the MAC's alignment is in doubt.
+     - Serious
+     - ``TRAIN_CFG.hold``: with it set every announced burst is taken as a
+       burst with a preamble of 0, so there is no training, no freeze, no
+       write-back and no refresh.
+     - ``test=training``, check "late preamble with the hold (S2)": the
+       late preamble of ONU 42 driven again with the hold set leaves the
+       row as it was (main cursor 20) and every word equal to the kernel;
+       with the hold cleared the same burst writes back main cursor 18
+     - Fixed
+   * - H2
+     - The released store case writes TRAIN_CFG with its unused bits set
+       (0xFFF00140), so with the change it sets the hold, fails the read
+       back and then the case.
+     - Serious
+     - The patch regenerates the case with bit 28 clear in that write
+       (0xEFF00140).
+     - ``test=store`` in the patched copy
+     - Fixed
+   * - H3
+     - The spare groups stand next to the E2 and E3 registers, whose leaves
+       sit behind the LMS's clock gates. A hold register on the nearest leaf
+       would get an edge only in training words, so a configuration write
+       with traffic stopped and the power-up reset would never reach it.
+     - Serious
+     - The register is clocked from the ungated rx leaf
+       ``clknet_leaf_139_rx_clk_regs``, whose arrival lies within the spread
+       of the registers that it talks to.
+     - ``equiv`` and ``gatesim`` of the change's sign-off, and the bench's
+       read back of the hold with traffic stopped on the final netlist
+     - Fixed
+   * - H4
+     - The ``frozen`` check counts cells by instance name, so a spare
+       renamed to the register's name counts as removed and added, and
+       ``nets_rerouted`` also counts the tie nets and the leaf.
+     - Minor
+     - The spares keep their names, the register's output net takes the
+       name of the synthesized register, and the bound on
+       ``nets_rerouted`` counts every net of the mapping table.
+     - ``frozen`` and the goals of the change's sign-off
+     - Fixed
+   * - H5
+     - A DFFHQN has no scan pins, and the scan-shift check follows chains
+       only through scan flops, lockup latches, the ``scan_en`` gates,
+       buffers and inverters, so a chain spliced through spare gates would
+       read as broken.
+     - Minor
+     - The hold register stays off the chains, as a static configuration
+       bit.
+     - ``make own-checks`` on the changed top, with release 1.1's chain
+       lengths
+     - Fixed
+   * - H6
+     - The change's bench is not under the lock, and CI would judge only
+       its design and bench.
+     - Minor
+     - The hold's checks were written from the specification by someone
+       other than the RTL change's author, and CI runs the change's
+       coverage and mutants in its copy as well.
+     - ``make ci-eco``
+     - Fixed
+   * - H7
+     - The reviewer's run of the project bench on the patched RTL: the
+       store case fails and no case exercises a held burst.
+     - Serious
+     - As H2, and the hold's checks in the existing runs (testbench
+       manual, section Coefficient hold).
+     - The twelve runs in the patched copy
+     - Fixed
+   * - H8
+     - The text said without condition that a commit during a held burst
+       stands, but a burst whose shadow read came before the commit and
+       which starts after the hold is cleared still trains and overwrites
+       it.
+     - Minor
+     - The specification states which bursts a commit reaches and that the
+       hold is cleared with no announcement pending; a row of "Where
+       requests meet" gives the case.
+     - ``test=sequence``, check "announcement for the ONU of a held burst"
+     - Fixed in the specification
+   * - H9
+     - The sections Bursts and Coefficient store and the definition of
+       ``EVENTS.training`` stated the behaviour without the hold as if it
+       always applied.
+     - Text only
+     - Each names the hold.
+     - Reading of the specification
+     - Fixed in the specification
+   * - H10
+     - For a hold write while traffic runs, the text said only that a
+       training burst trains to its freeze.
+     - Text only
+     - The specification and the interface description also state that a
+       held burst stays held to its end.
+     - ``test=training``, checks "hold set while a burst trains" and "hold
+       cleared in a held burst"
+     - Fixed in the specification
+   * - H11
+     - "Keeps the store as it is" left out that AHB commits still write the
+       row, and the hand-off manual did not name the hold.
+     - Text only
+     - The section says that the hold stops the write-backs, and the
+       hand-off manual names the field and the note on bit 28.
+     - Reading of both documents
+     - Fixed in the specification
+
 Output timing of case S3
 ------------------------
 

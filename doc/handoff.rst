@@ -222,7 +222,9 @@ The rate is changed by software with traffic stopped.
 The switch completes within 64 ``rx_slow`` cycles, and no mux output has a
 phase shorter than 450 ps during it. The configuration registers
 (TRAIN_CFG, SOFT_CFG, PRBS_SEED) are likewise written only with traffic
-stopped.
+stopped. From release 1.2 on, ``TRAIN_CFG[28]`` is the hold, which stops
+every write-back to the store (specification, section Coefficient hold), so
+software that wrote ones to ``TRAIN_CFG[31:28]`` must write 0 to bit 28.
 
 Reading STATUS
 --------------
@@ -291,6 +293,70 @@ level's own coordinates (as in the DEF) and its orientation. The hand-off
 stage stops when the level's setup names spare cells and the database
 holds none. The build of commit d9ad738 predates the spare cells, so its
 lists are empty.
+
+Metal-only changes
+------------------
+
+From release 1.1 on the top's base layers stand, and a change of function
+goes in on its spare cells with new wiring on M1 to M5. Release 1.2 is the
+first such change: ``TRAIN_CFG.hold`` (specification, section Coefficient
+hold). Its views in ``build/handoff`` are those of the changed top, and the
+slice's are release 1.1's.
+
+A change lives in ``eco/NAME``: ``change.patch`` holds the RTL, bench,
+model and vector changes, ``mapping.tsv`` the spare cells used, the gate
+that each stands for and its connections, and the pins of existing cells
+that move to new nets, and ``setup.tcl`` the layers of the new wiring.
+``make eco`` (``eco/eco.py NAME``) then
+
+#. copies the committed project to ``build/eco/NAME`` and applies the patch
+   there, so the release's own RTL, bench and vectors stay as they are,
+#. synthesizes the patched RTL in the copy, which is the change's
+   ``files.synth``,
+#. edits the base's ``final.odb`` by the mapping (``eco/metal_patch.tcl``)
+   and takes the wires of every net that lost or gained a pin,
+#. routes those nets alone in a scratch session read from the DEF, in which
+   every other net is held as special wiring (``eco/metal_route.tcl``), on
+   the layers of ``setup.tcl``,
+#. puts the new wiring into the edited database (``eco/wires.py``,
+   ``eco/metal_final.tcl``), which keeps the base's technology values that
+   the extraction uses, and writes the netlist, the DEF, the SPEF, the GDS,
+   the timing views and the hand-off files.
+
+``signoff/manama_eq_NAME.toml`` signs the change off in the copy, against
+the base's routed top under ``[frozen]``, and ``make eco-paths`` reports
+the new register's paths at SS and FF in every mode.
+
+=====  ================================================  =========================
+group  place (lower left, um)                            used by release 1.2
+=====  ================================================  =========================
+0-2    x = 251.4, 267.6, 283.8; y = 8.6                  none
+3-5    x = 251.4, 267.6, 283.8; y = 24.8                 none
+6-8    x = 251.4, 267.6, 283.8; y = 41.0                 none
+9-11   x = 251.3, 267.6, 283.8; y = 57.2 to 57.5         none
+12-14  x = 251.1, 267.0, 283.7; y = 73.4 to 73.7         none
+15     x = 251.6, y = 89.9                               BUF, NAND2, AND2
+16-17  x = 267.2, 283.8; y = 89.6 to 89.9                none
+18     x = 251.0, y = 104.8                              DFFHQN, BUF, OR2, AND2
+19     x = 267.3, y = 105.8                              INV, NOR2, AOI21, OR2, AND2
+20     x = 283.4, y = 106.1                              none
+=====  ================================================  =========================
+
+Each group holds one INV, BUF, NAND2, NOR2, AOI21, OAI21, AND2, OR2, XOR2
+and DFFHQN and a tie cell. After release 1.2, 198 spares are left: 18 groups
+whole, and in group 15 the INV, NOR2, AOI21, OAI21, OR2, XOR2 and DFFHQN,
+in group 18 the INV, NAND2, NOR2, AOI21, OAI21 and XOR2, and in group 19
+the BUF, NAND2, OAI21, XOR2 and DFFHQN. The DFFHQN has no scan input, so a
+register made of it is not on a chain.
+
+All 21 groups stand in the east column south of the SRAMs, between
+x = 251 um and 285 um and y = 8.6 um and 108 um. None stands near the
+north edge's AHB logic, the west column or the channels between the slices,
+so a metal-only change on this release reaches logic there only through
+long wires, and logic in the slices not at all. Release 1.2 changed wiring
+on M1 to M5 and their vias alone: M6 to M9, the pins, the outline, the
+cells and their places and the clock tree (but for the new register's
+leaf) are release 1.1's, as the change's ``frozen`` check shows.
 
 Verification
 ------------

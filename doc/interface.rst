@@ -139,7 +139,7 @@ address     register     access  fields
                                  [10] announcement pending. A write of any value
                                  clears [8:0]
 0x0010      TRAIN_CFG    rx      [15:0] target A (unsigned), [19:16] mu_linear, [23:20] mu_group,
-                                 [27:24] mu_abs
+                                 [27:24] mu_abs, [28] hold (release 1.2; unused before)
 0x0014      SOFT_CFG     rx      [4:0] slicer shift
 0x0018      PRBS_SEED    rx      [14:0] PRBS15 seed
 0x001C      IRQ          RW      [0] rate switch done (write 1 to clear), [1] events
@@ -149,7 +149,10 @@ address     register     access  fields
 ==========  ===========  ======  ===========================================================
 
 Unused bits read as zero, and writes to read-only registers and fields end
-with OKAY and have no effect. The configuration registers (TRAIN_CFG, SOFT_CFG,
+with OKAY and have no effect. ``TRAIN_CFG[28]`` was unused up to release 1.1
+and is the hold from release 1.2 on (specification, section Coefficient
+hold): software that wrote ones to ``TRAIN_CFG[31:28]`` must now write 0 to
+bit 28, or its bursts stop training. The configuration registers (TRAIN_CFG, SOFT_CFG,
 PRBS_SEED) live in the rx domain, are reset only by the power-up reset (to 0,
 0 and 0x7FFF), and their reads return the applied value. The hclk registers
 RATE and IRQ are read directly.
@@ -210,5 +213,24 @@ announcement in the cycle of a first word      it stays pending for the next bur
                                                and EVENTS[8] is not set
 configuration write while traffic runs         outside the protocol. All fields of one
                                                register change in the same cycle
+AHB commit to the row of a held burst          the commit stands: a held burst makes no
+(TRAIN_CFG.hold set), during the burst         write-back
+announcement for the ONU of a held burst       no refresh: the announcement keeps the set
+                                               of its own shadow read, so a commit after
+                                               that read reaches only later bursts
+preamble words of a held burst                 equalized with the loaded set and output;
+                                               no training bits, no update
+EVENTS[9] during a held burst                  stays low: no training starts
+rx reset during a held burst                   ends the burst as any rx reset; the hold
+                                               keeps its value
+TRAIN_CFG write that changes the hold while    outside the protocol; the hold is read at
+traffic runs                                   each first word, a burst that started
+                                               training trains to its freeze, and a held
+                                               burst stays held to its end
+hold cleared with an announcement pending      that burst trains from the old set, and
+whose shadow read came before a commit to      its write-back replaces the commit
+its row
+RATE switch (traffic stopped) with the hold    the hold keeps its value
+set
 RATE write while traffic runs                  outside the protocol
 =============================================  ============================================

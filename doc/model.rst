@@ -404,3 +404,18 @@ Not covered
 RATE, STATUS, IRQ, ``ahb_irq``, ``hresetn``, the rate switch, scan and the
 hclk-level timing of AHB transfers are not modelled. The cases never read
 RATE or STATUS, whose values differ between the two rates.
+
+Coefficient hold
+----------------
+
+Release 1.2's model, in the change's patch (``eco/hold/change.patch``),
+keeps ``TRAIN_CFG.hold`` in ``Config.hold``: it is written from bit 28, read
+back there, and cleared only by the power-up reset. The method
+``trained_preamble`` gives the preamble length that an announced burst
+trains on, which is 0 while the hold is set, so such a burst loads its
+shadow set and makes no update, freeze, write-back or refresh. A model test
+of held bursts (a same-ONU announcement and a commit during a held burst, an
+rx reset that keeps the hold, and a burst that trains again once it is
+cleared) fails on a model that ignores the hold and on one whose rx reset
+clears it.
+

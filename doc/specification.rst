@@ -208,7 +208,8 @@ At a first word *f*:
 
 * With an announcement pending, the burst takes its ONU and preamble length
   and consumes the announcement. Its stored set (the shadow set) becomes the
-  active set for word *f*. Preamble words *f* to *f* + *P* - 1 train.
+  active set for word *f*. Preamble words *f* to *f* + *P* - 1 train, unless
+  ``TRAIN_CFG.hold`` is set (section Coefficient hold).
 * With none pending, the burst is unannounced. It is equalized with the set
   left active, is not trained and is not written back, and
   ``EVENTS.unannounced`` counts it.
@@ -235,12 +236,54 @@ always comes after the freeze, because a burst is at least one word long and
 its end precedes the next first word.
 
 ``EVENTS.training`` is high from the first word of an announced burst with
-a preamble until its freeze. An rx reset ends a burst and its training
+a preamble until its freeze, and stays low while ``TRAIN_CFG.hold`` is set. An rx reset ends a burst and its training
 without a freeze or write-back, and drops any store access that is waiting.
 A cycle that is not accepted does not end a burst.
 
 An announcement less than 16 cycles before its first word is outside the
 protocol. That burst is then either treated as announced or as unannounced.
+
+Coefficient hold
+----------------
+
+``TRAIN_CFG.hold`` (bit 28, from release 1.2) stops the write-backs, so the
+store changes only by AHB commits. While it is set, every announced burst is
+taken as a burst with a preamble length of 0:
+
+* at its first word the burst consumes the announcement and its shadow set
+  becomes the active set, as without the hold;
+* it is equalized with that set for its whole length, its preamble words
+  included, which come out on ``ldpc_soft`` like any other word;
+* no word trains: the slices get no training bits (``train_en`` stays
+  low), the LMS makes no update, and ``EVENTS.training`` stays low;
+* there is no freeze, so no write-back is made, the row keeps its stored
+  value, and an AHB commit to the row during the burst is not overwritten
+  by it;
+* with no write-back there is no refresh, so an announcement pending for
+  the same ONU keeps the set that its own shadow read gave it.
+
+A commit reaches the first burst of its ONU whose shadow read comes after
+it, as without the hold. A burst whose shadow read came before the commit
+runs with the old set, and if the hold has been cleared before that burst
+starts, the burst trains and its write-back replaces the commit. Software
+that clears the hold therefore does so with no announcement pending, or
+commits the row again afterwards.
+
+Unannounced bursts and bursts announced with a preamble length of 0 are the
+same with and without the hold. The sequencer reads the hold only at a
+first word, when it decides whether the burst trains. Like every
+configuration field, the hold changes only with traffic stopped (no burst
+and no announcement pending), and a write while traffic runs is outside the
+protocol. The design then keeps the decision of the first word for the
+whole burst: a burst that started training trains to its freeze, and a
+held burst stays held to its end. The hold takes only the power-up reset
+(to 0), keeps its value through an rx reset, an ``hresetn`` alone and a
+rate switch, and its read returns the applied value.
+
+The hold lets software keep a row while the MAC's preamble alignment is in
+doubt (a preamble that starts after symbol 0 of its first word trains
+against symbols that were not sent, see the design review, case S2), and
+load a row by an AHB commit while that ONU's bursts go on.
 
 Coefficient store
 -----------------
@@ -261,6 +304,8 @@ registers are shared by all rows and keep their contents after a commit.
 
 A commit to the row of an ONU whose announcement is pending, or whose burst is
 in training, is overwritten by that burst's write-back when the burst trains.
+A burst held by ``TRAIN_CFG.hold`` makes no write-back and overwrites
+nothing.
 If the commit reaches the store before the announcement's shadow read, the
 burst starts from the committed set. If it comes after, the burst starts
 from the old row and its write-back replaces the commit. The AHB response is

@@ -764,3 +764,124 @@ Limits
   checks only that the case holds it.
 * The probes run on RTL alone. The gate-level runs of the sign-off tool and
   of the project's scripts do not build them.
+
+Coefficient hold
+----------------
+
+The checks below belong to release 1.2 and stand in the change's patch
+(``eco/hold/change.patch``), which ``make eco`` applies to a copy of the
+project. ``tb/`` and ``tests/cases/`` of the project stay as released in 1.0,
+and the lock compares them. In the patched copy the store case's write of
+``TRAIN_CFG`` with its unused bits set leaves bit 28 clear (0xEFF00140), and
+no other vector file changed. The generated runs of the patched bench take a
+burst's set at its announcement (the shadow read), not at its first word,
+and their bursts may be announced with a preamble.
+
+The checks of ``TRAIN_CFG.hold`` (bit 28, specification, section Coefficient
+hold) are made in the existing runs, and no run was added. The training,
+store, sequence and reset_rx runs go on with generated traffic after the last
+line of their vectors, as the test_mode run does, and ``EVENTS`` is cleared
+first because the bench does not follow the counts of the vectors. The
+reset_h and rate_switch runs take the checks into their own sequences.
+
+A held burst is equalized with its loaded set for its whole length, so the
+bench kernel predicts it as it predicts a burst with a preamble of 0, and
+every cycle of a held burst is compared. The reference of the generated runs
+now takes the shadow set of an announcement from the row as the bench last
+committed it before the announcement, so that a commit after the shadow read
+reaches only later bursts. Unless a row says otherwise, the hold is set with
+``TRAIN_CFG`` = 0x10000140 (target 320, every mu at 0), so that a burst that
+trained would move its set within a few words, and each held burst is
+announced with a preamble of 24 words inside the 30-word bursts of the
+generated pattern.
+
+The training run drives the late preamble of its vectors again (ONU 42, a
+150-word preamble five symbols late, see the reference model, section Late
+preamble). The stim lines of that burst, and the line before it, are replayed
+after an announcement 21 cycles ahead, with the vectors' ``SOFT_CFG``,
+``PRBS_SEED`` and ``TRAIN_CFG`` and with the row that the vectors read back
+before the burst committed again. A replay that trains therefore writes back
+exactly the row that the vectors read after it. The bench kernel cannot
+predict a burst that trains, so those replays are judged by their rows alone.
+
+===============================  ============  ==========================================  ==========================================  ========================
+check                            run           drives                                      expects                                     "Where requests meet"
+===============================  ============  ==========================================  ==========================================  ========================
+late preamble with the hold      training      the late preamble with the hold set         every word equal to the kernel with the     preamble words of a held
+(S2)                                                                                       row, ``EVENTS[9]`` low in preamble word     burst; ``EVENTS[9]``
+                                                                                           20, the row unchanged (main cursor 20)      during a held burst
+burst after the hold is cleared  training      the same burst after a ``TRAIN_CFG`` write  ``EVENTS[9]`` high in preamble word 20,     none (hold set and
+                                               that clears the hold between bursts         the row written back as in the vectors      cleared between bursts)
+                                                                                           (main cursor 18)
+hold set while a burst trains    training      the same burst, hold clear at its first     ``EVENTS[9]`` high after the write, the     ``TRAIN_CFG`` write that
+                                               word and set by a write done in preamble    row of the vectors, ``TRAIN_CFG`` read      changes the hold while
+                                               word 57                                     back with the hold                          traffic runs
+hold cleared in a held burst     training      the same burst, held at its first word,     ``EVENTS[9]`` low after the write, every    ``TRAIN_CFG`` write that
+                                               hold cleared by a write done in preamble    word equal to the kernel, the row           changes the hold while
+                                               word 57                                     unchanged                                   traffic runs
+AHB commit to the row of a held  store         ONU 310 loaded by a held burst, words 0 to  the row reads the commit after the burst,   AHB commit to the row of
+burst                                          2 of another row staged before it, word 3   and the next announced burst of the ONU     a held burst
+                                               written from burst word 2 (done in word     is equalized with it
+                                               26 of 30)
+announcement for the ONU of a    sequence      a held burst of ONU 330 with a commit done  the next burst equalized with the first     announcement for the ONU
+held burst                                     in burst word 21, a same-ONU announcement   commit (no refresh), the burst after with   of a held burst
+                                               in word 24 and a commit of a new word 0     the second, the row reads the second
+                                               after it (done in word 52, in the next
+                                               burst)
+rx reset during a held burst     reset_rx,     ``rx_rst_n`` low in words 20 to 22 of a     outputs as after any rx reset,              rx reset during a held
+                                 both rates    held burst of ONU 340                       ``TRAIN_CFG`` read back with the hold, the  burst
+                                                                                           next burst of the ONU held (``EVENTS[9]``
+                                                                                           low, row unchanged)
+hold through rate switches       rate_switch   hold set before the switch to 12.5G,        ``TRAIN_CFG`` read back with the hold       RATE switch with the hold
+                                               a held burst after each switch (ONUs 301    after each switch, ``EVENTS[9]`` low, rows  set
+                                               and 302)                                    unchanged
+power-up reset at 12.5G          rate_switch   the power-up reset with the hold set        ``TRAIN_CFG`` reads 0                       none (power-up reset)
+hold through hresetn alone       reset_h,      with traffic stopped, the hold set and      ``TRAIN_CFG`` read back as written before   none (read back)
+                                 both rates    then cleared, ``hresetn`` low for five      and after each ``hresetn``
+                                               cycles after each write
+===============================  ============  ==========================================  ==========================================  ========================
+
+Each check was shown to fail on a copy of the RTL with one fault, built with a
+copy of the bench whose failure limit was raised, so that every check after
+the first failure still ran. The other checks of each run passed.
+
+===========================================================  ===============================================================
+fault                                                        checks that failed
+===========================================================  ===============================================================
+the hold has no effect (``train_start = start``)             late preamble with the hold (the row written back with main
+                                                             cursor 18, as in case S2, ``EVENTS[9]`` high, outputs wrong
+                                                             from word 10), hold cleared in a held burst, AHB commit to the
+                                                             row of a held burst, announcement for the ONU of a held burst,
+                                                             rx reset during a held burst (both rates), hold through rate
+                                                             switches
+``TRAIN_CFG[28]`` read back as 0                             every check that reads ``TRAIN_CFG`` back: late preamble with
+                                                             the hold, hold set while a burst trains, AHB commit, the
+                                                             announcement, rx reset (both rates), rate switches, hresetn
+                                                             alone (both rates)
+the hold cleared by the rx reset                             rx reset during a held burst (both rates): read back 0, the next
+                                                             burst trained and wrote its row back
+the hold cleared by ``hresetn`` alone                        hold through hresetn alone (both rates)
+the hold without its power-up reset                          power-up reset at 12.5G: ``TRAIN_CFG`` read 0x10000000
+a write of the hold ORed into it, so it is never cleared     burst after the hold is cleared (no training, row kept), hold
+                                                             through hresetn alone (both rates)
+the hold stops the training words of a burst in training     hold set while a burst trains: coefficient 2 written back as -4
+(``launch`` gated by it)                                     in place of -3
+the hold gates only the training words, the burst still      late preamble with the hold and the held bursts of the reset_rx
+freezes and writes back                                      and rate_switch runs (``EVENTS[9]`` high), AHB commit (the
+                                                             loaded set written over the commit), announcement for the ONU
+                                                             of a held burst (the next burst equalized with the refreshed
+                                                             set from its first word on), both mid-preamble writes
+===========================================================  ===============================================================
+
+Limits
+~~~~~~
+
+* The mid-preamble ``TRAIN_CFG`` writes are made while traffic runs, which
+  the interface description puts outside the protocol although it states
+  the outcome. The writes keep the target and every mu and change the hold
+  alone, and the bench checks the stated outcome.
+* In the sequence run at 25G the first commit ends three cycles before the
+  same-ONU announcement. The check requires that order and fails when it is
+  not met.
+* The replays that train are not compared with the bench kernel. Their rows
+  are compared bit for bit with the rows of the vectors.
