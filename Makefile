@@ -64,7 +64,7 @@ check-handoff:
 # sign-off, and the own checks run on the base and on the changed top
 OWN_CHECKS := check-floorplan-final slvt-share clock-tree flat-timing scan-shift reset-sim rate-switch-SS rate-switch-FF
 SIGNOFF_JOBS := 4
-SIGNOFF_RUNS := eq_slice manama_eq manama_eq_$(ECO)
+SIGNOFF_RUNS := eq_slice manama_eq eq_slice_$(ECO) manama_eq_$(ECO)
 signoff:
 	@rm -f $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).status)
 	@status=0; \
@@ -85,10 +85,13 @@ signoff-manama_eq: manama_eq signoff-eq_slice
 	signoff run signoff/manama_eq.toml -j 8 --record --out build/signoff/manama_eq; \
 	echo $$? > build/signoff/manama_eq.status
 
-# the change's record lands in the copy's runs/signoff.csv, and its rows are
-# taken into the project's
+# the slice's sign-off runs again in the copy, on the patched RTL that its
+# bench and the top's levels check read. the change's record lands in the
+# copy's runs/signoff.csv, and its rows are taken into the project's
 signoff-eco: eco signoff-eq_slice
 	@mkdir -p build/signoff
+	cd $(ECO_COPY) && signoff run signoff/eq_slice.toml -j 8 --out build/signoff/eq_slice; \
+	echo $$? > $(CURDIR)/build/signoff/eq_slice_$(ECO).status
 	cd $(ECO_COPY) && signoff run $(ECO_SIGNOFF) -j 8 --record --out build/signoff/manama_eq_$(ECO); \
 	echo $$? > $(CURDIR)/build/signoff/manama_eq_$(ECO).status
 	python3 eco/record.py $(ECO_COPY)/runs/signoff.csv runs/signoff.csv manama_eq_$(ECO)
@@ -113,7 +116,7 @@ eco-paths: eco
 	@cd $(ECO_COPY) && mkdir -p build/manama_eq/reports && \
 	for mode in func_25g func_12g5 shift; do for corner in SS FF; do \
 	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  spef=build/signoff/manama_eq_$(ECO)/parasitics/$$lower.spef; \
+	  spef=build/signoff/manama_eq_$(ECO)/parasitics/$$corner.spef; \
 	  test -f $$spef || spef=build/manama_eq/final_$$lower.spef; \
 	  FLOW_LIB=flow/lib FLOW_DIR=flow/manama_eq FLOW_ROOT=. FLOW_BUILD=build/manama_eq FLOW_THREADS=4 \
 	  FLOW_BLOCK_LIB_eq_slice=build/eq_slice/abstract/eq_slice_ss.lib \

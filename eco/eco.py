@@ -84,9 +84,13 @@ class Eco:
         patch = self.source / "change.patch"
         subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", str(patch)],
                        cwd=self.copy, check=True)
+        # the slice's sign-off is run again in the copy, since the levels
+        # check holds it to the RTL that it was run on, which the patch changes
         links = {self.copy / "build" / "eq_slice": "../../../eq_slice",
-                 self.copy / "build" / "base": "../../..",
-                 self.copy / "build" / "signoff" / "eq_slice": "../../../../signoff/eq_slice"}
+                 self.copy / "build" / "base": "../../.."}
+        stale = self.copy / "build" / "signoff" / "eq_slice"
+        if stale.is_symlink():
+            stale.unlink()
         for link, target in links.items():
             link.parent.mkdir(parents=True, exist_ok=True)
             if link.is_symlink() or link.exists():
@@ -182,7 +186,7 @@ class Eco:
                                  ECO_MAPPING=str(eco / self.name / "mapping.tsv"))],
                   [self.build / "eco_patch.odb", self.build / "eco_patch.def", self.build / "eco_nets.txt"])
         self.step("route", [self.build / "eco_patch.odb", self.build / "eco_nets.txt", eco / "metal_route.tcl", eco / "wires.py",
-                            eco / "metal_final.tcl", eco / "metal_check.tcl", eco / "eco.py", *settings,
+                            eco / "metal_final.tcl", eco / "metal_check.tcl", *settings,
                             self.slice / "abstract" / "eq_slice.lef"],
                   self.route_rounds,
                   [self.build / name for name in ("final.odb", "final.def", "final.v", "final.spef")])

@@ -14,6 +14,26 @@ SRAMs and an AHB-Lite slave.
 
 ## Status
 
+Release 1.2 is in progress and not signed off. It adds `TRAIN_CFG.hold`
+(bit 28; specification, section Coefficient hold) as a metal-only change on
+release 1.1's routed top, on its spare cells, in `eco/hold` (`make eco`,
+record `eco_hold`). TRAIN_CFG[28] is no longer ignored: software that wrote
+ones to TRAIN_CFG[31:28] must write 0 to bit 28. The change costs the masks
+M1 to M5 and V1 to V4; M6 to M9, the cells, their places, the pins, the
+outline and the clock tree (but for the new register's leaf) are release
+1.1's, and 12 of the 210 spares are used. On the development build its
+sign-off in the patched copy passed 28 checks (frozen, equiv, rtl,
+gatesim, bench, coverage, mutants, slack, routing, DRC and LVS among them)
+and failed `levels` and `record`, whose fixes (the slice's sign-off run
+again in the copy, `--record`) are in `make signoff-eco` but were not run
+through the change's sign-off again. A `make signoff` on a clean clone of
+commit a23b2fc gave `SIGNOFF PASS` for the slice (27) and the top (29), and
+own checks 8 of 8 on the base and on the changed top; that run predates
+the `levels` fix. The `--release` runs, `make analyses` and `make
+check-handoff` on the changed top, and CI's time on the release commit are
+open. The slice's build and views, and the base's sign-off, are release
+1.1's, and release 1.1 stays buildable from its commit.
+
 Release 1.1 is commit 9bcf6e2 as built; the commits after it add records
 and documents. Both levels are **signed off** on one build: `make signoff`
 on a clean clone of commit 9bcf6e2 with an empty build folder built both
@@ -163,6 +183,7 @@ Open, with figures in the run records:
 | `flow/` | Tcl flow with Python helpers; per level the setup (`setup.tcl`), the clock-tree plan (`clock.tcl`), the ECO settings (`eco.tcl`), floorplan, pins and power grid |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks and the tap-count bench script |
+| `eco/` | metal-only changes on the routed top: the driver, the edit, routing and check scripts, and one folder a change (patch, mapping, settings) |
 | `runs/` | run table and run records with layout pictures |
 
 ## Tools
@@ -184,7 +205,10 @@ the project's own scripts measure it (`make own-checks`).
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make check-handoff` | each view checked to exist, LEF pins against the netlist, and each corner's Liberty against the level's own timing |
 | `make analyses` | the specification's analyses (IR drop across the levels, buses, mux synchronizers, power, fixed loops) on the built levels |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run --record` on each level (the slice's beside the top's flow) and the project's own checks and hand-off views beside the top's sign-off |
+| `make signoff` | both levels from a clean checkout to GDS, the metal-only change on the routed top, then `signoff run --record` on each level and on the change in its copy (with the slice's sign-off again there), and the project's own checks on the base and on the changed top, and the hand-off views (the changed top's) |
+| `make eco` | the metal-only change of `eco/hold` on the routed top, in the patched copy `build/eco/hold` |
+| `make eco-paths`, `make eco-picture` | the change's new paths at SS and FF in every mode, and its layout pictures |
+| `make ci-eco` | the change's model tests and `signoff run --only design,bench,coverage,mutants` in its copy (part of `make ci`) |
 | `make own-checks` | the project's own checks on the built results |
 | `make hold-buffers` | where the top's hold buffers come from: each one's stage, path, mode, skew and slack, and the global route's estimate of its slack against the extraction |
 | `bash scripts/run_bench.sh 3 4 5 6 7` | the bench at every allowed `LINEAR_TAPS` |
