@@ -135,11 +135,14 @@ Not done
 
 * ``make eco-paths`` on the sign-off's parasitics of the routes that stand
   was started and cut off; the figures above are of the first routing.
-* The one-command ``make signoff`` of commit a23b2fc on a clean clone
-  (started 12:37:09) gave ``SIGNOFF PASS`` for the slice (27) and the top
-  (29) and own checks 8 of 8 on the base and 8 of 8 on the changed top;
-  its ECO sign-off had not ended when this record was written, and with
-  that commit's Makefile it fails ``levels`` as above.
+* The one-command ``make signoff`` of commit a23b2fc on a clean clone with
+  an empty build folder (12:37:09 to 15:36:13, 2:59:03 under
+  ``/usr/bin/time``, 17.1 GB at most) exited 2: ``SIGNOFF PASS`` for the
+  slice (27) and the top (29), own checks 8 of 8 on the base and 8 of 8 on
+  the changed top, and the change's sign-off 28 passed with ``levels``
+  failed as above, which that commit's Makefile did not yet fix. Its
+  routing, DRC and LVS passed on the routes that the clean build made. Its
+  17 recorded figures of the change are in ``runs/signoff.csv``.
 * ``--release`` runs, ``make analyses`` and ``make check-handoff`` on the
   changed top were not run. CI's time on the release commit was not
   measured.

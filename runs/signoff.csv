@@ -33,3 +33,20 @@ manama_eq,setup_slack_ns,0.021993
 manama_eq,synth_cells,13843
 manama_eq,timed_endpoints,20954
 manama_eq,wire_length_um,168806
+manama_eq_hold,bench_latency_cycles,10
+manama_eq_hold,bench_symbols_per_cycle_12g5,24
+manama_eq_hold,bench_symbols_per_cycle_25g,24
+manama_eq_hold,bench_training_loop_cycles,4
+manama_eq_hold,cell_area_um2,2351.58
+manama_eq_hold,core_area_um2,56812.9
+manama_eq_hold,die_area_um2,57868.2
+manama_eq_hold,excepted_endpoints,6570
+manama_eq_hold,exceptions,38
+manama_eq_hold,hold_slack_ns,0.002214
+manama_eq_hold,max_delays_ns,21.3935
+manama_eq_hold,period_ns,0.9645
+manama_eq_hold,power_mw,63.4976
+manama_eq_hold,setup_slack_ns,0.021501
+manama_eq_hold,synth_cells,13877
+manama_eq_hold,timed_endpoints,20957
+manama_eq_hold,wire_length_um,169131

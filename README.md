@@ -27,9 +27,10 @@ gatesim, bench, coverage, mutants, slack, routing, DRC and LVS among them)
 and failed `levels` and `record`, whose fixes (the slice's sign-off run
 again in the copy, `--record`) are in `make signoff-eco` but were not run
 through the change's sign-off again. A `make signoff` on a clean clone of
-commit a23b2fc gave `SIGNOFF PASS` for the slice (27) and the top (29), and
-own checks 8 of 8 on the base and on the changed top; that run predates
-the `levels` fix. The `--release` runs, `make analyses` and `make
+commit a23b2fc (2 h 59 min) gave `SIGNOFF PASS` for the slice (27) and the
+top (29), own checks 8 of 8 on the base and on the changed top, and the
+change's sign-off 28 passed with `levels` failed; that run predates the
+`levels` fix. The `--release` runs, `make analyses` and `make
 check-handoff` on the changed top, and CI's time on the release commit are
 open. The slice's build and views, and the base's sign-off, are release
 1.1's, and release 1.1 stays buildable from its commit.
