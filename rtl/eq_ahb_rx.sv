@@ -81,11 +81,15 @@ module eq_ahb_rx
 
   // handshake
   // a request still up when the rx reset ends may have been taken before the
-  // reset, so it is answered with an error and not executed again
+  // reset, so it is answered with an error and not executed again. a request
+  // already answered keeps its acknowledge through the reset until its fall
+  // is seen, so that the four phases end on both sides before the next one
   always_ff @(posedge rx_clk) begin
     if (rx_reset) begin
-      state <= RX_IDLE;
-      ack <= 1'b0;
+      if ((state != RX_DONE) | ~req_sync) begin
+        state <= RX_IDLE;
+        ack <= 1'b0;
+      end
       stale <= 1'b1;
       store_req <= 1'b0;
       store_write <= 1'b0;

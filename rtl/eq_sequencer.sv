@@ -151,8 +151,10 @@ module eq_sequencer
   end
 
   // the frozen set is the newest value of the row, so a pending
-  // announcement for the same ONU takes it in place of its own read
-  assign refresh = writeback & pending & (pending_onu == train_onu) & ~announce_t1;
+  // announcement for the same ONU takes it in place of its own read. a new
+  // announcement in the write-back cycle replaces the pending one, unless
+  // that cycle is a first word, which takes the pending one first
+  assign refresh = writeback & pending & (pending_onu == train_onu) & (~announce_t1 | first);
 
   always_ff @(posedge clk) begin
     if (reset) begin
