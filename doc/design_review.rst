@@ -309,9 +309,10 @@ copy (``eco/hold/change.patch``).
        its design and bench.
      - Minor
      - The hold's checks were written from the specification by someone
-       other than the RTL change's author, and CI runs the change's
-       coverage and mutants in its copy as well.
-     - ``make ci-eco``
+       other than the RTL change's author, and the change's coverage and
+       mutants run in its copy as well.
+     - ``make ci-eco`` at commit 6398e19, where the change applies to the
+       routed top
      - Fixed
    * - H7
      - The reviewer's run of the project bench on the patched RTL: the
@@ -328,8 +329,8 @@ copy (``eco/hold/change.patch``).
        it.
      - Minor
      - The specification states which bursts a commit reaches and that the
-       hold is cleared with no announcement pending; a row of "Where
-       requests meet" gives the case.
+       hold is cleared with traffic stopped; a row of "Where requests meet"
+       gives the case as outside the protocol.
      - ``test=sequence``, check "announcement for the ONU of a held burst"
      - Fixed in the specification
    * - H9

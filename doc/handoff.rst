@@ -192,17 +192,18 @@ hresetn    low          resets the AHB slave and its registers. The rx
 Both pins may be driven asynchronously. Each ends in two-flop synchronizers,
 on the rx clock of each level and on ``hclk``, and the registers behind them
 reset synchronously, so the clocks must run while a reset is asserted. The
-constraints allow each pin one ``rx_fast`` cycle (964.5 ps) to its
-synchronizers in ``func_25g`` and one ``rx_slow`` cycle (1929 ps) in
+minimum low time of ``rx_rst_n`` is given in the specification (section
+Resets). The constraints allow each pin one ``rx_fast`` cycle (964.5 ps) to
+its synchronizers in ``func_25g`` and one ``rx_slow`` cycle (1929 ps) in
 ``func_12g5``, with no hold check. An ADC word or announcement is accepted
 from the second rx cycle after ``rx_rst_n`` rises, and an AHB transfer from
 the second ``hclk`` cycle after ``hresetn`` rises.
 
-The power-up reset is ``rx_rst_n`` and ``hresetn`` low together, as seen on
-``hclk``. It also returns RATE to 25G and resets the configuration
-registers and the hclk side of the handshakes, which neither reset does
-alone. The testbench holds both low for 16 ``hclk`` cycles with all clocks
-running, and the chip must hold them at least as long.
+The power-up reset is ``rx_rst_n`` and ``hresetn`` low together. It also
+returns RATE to 25G and resets the configuration registers and the hclk side
+of the handshakes, which neither reset does alone. Its length, and the rule
+that the two pins are low together only in a power-up, are given in the
+specification (section Resets).
 
 Rate change
 -----------
@@ -242,11 +243,13 @@ bits   meaning
 9      an access that needs the rx domain is in flight
 =====  ==========================================================
 
-An access that needs the rx domain ends with ERROR while STATUS[8] is set,
-so software reads STATUS before such an access after a reset. STATUS[9] stays
-set until the rx domain has answered the last request, also across an rx
-reset. The register map is in the interface manual (section "Register
-map").
+An access that needs the rx domain ends with ERROR while STATUS[8] is set, so
+software reads STATUS before such an access after a reset. STATUS[9] stays set
+until the rx domain has answered the last request, also across an rx reset,
+and falls once the handshake is back to idle. For an access that waits for its
+answer, that is at most 3 ``hclk`` cycles after the first cycle of its
+response at 25G and 4 at 12.5G (5 ``scan_clk`` cycles in test mode). The
+register map is in the interface manual (section "Register map").
 
 Scan
 ----

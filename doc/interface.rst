@@ -137,7 +137,9 @@ address     register     access  fields
 0x000C      EVENTS       rx      read: [7:0] unannounced bursts (saturates at 255),
                                  [8] announcement replaced, [9] training active,
                                  [10] announcement pending. A write of any value
-                                 clears [8:0]
+                                 clears [8:0]. Each field shows its event within
+                                 2 rx cycles of the event's port cycle, each field
+                                 on its own
 0x0010      TRAIN_CFG    rx      [15:0] target A (unsigned), [19:16] mu_linear, [23:20] mu_group,
                                  [27:24] mu_abs, [28] hold (release 1.2; unused before)
 0x0014      SOFT_CFG     rx      [4:0] slicer shift
@@ -161,8 +163,10 @@ The staged words take the power-up reset to zero, and the snapshot takes
 ``hresetn`` to zero, so words 1 to 3 read zero before any read of word 0.
 
 ``ahb_irq`` is ``(IRQ[0] & IRQ[8]) | (IRQ[1] & IRQ[9])``. IRQ[0] is set when,
-after a write to RATE, all five acknowledge bits equal the new rate. IRQ[1]
-is high while the unannounced count or the replaced flag is not zero.
+after a write to RATE, all five acknowledge bits equal the new rate. An
+``hresetn`` clears a pending rate event, so a switch that completes after it
+sets no IRQ[0]. IRQ[1] is high while the unannounced count or the replaced
+flag is not zero.
 
 Accesses that need the rx domain
 --------------------------------
@@ -175,13 +179,21 @@ two clocks and is not fixed.
 
 * If STATUS[8] (rx domain in reset) is set when the data phase starts, the
   access ends with ERROR at once and has no effect.
-* If the rx domain enters reset while the access waits, it ends with ERROR,
-  and it either took effect or did not.
+* If the rx domain is in reset at any time while the access waits, it ends
+  with ERROR, and it either took effect or did not. STATUS[8] follows the rx
+  reset through a two-flop synchronizer, so it can still be clear when such
+  an access starts, and it can miss an rx reset shorter than one hclk cycle.
+  An access that the rx domain answered before the reset began ends with
+  OKAY instead and has taken effect, as does one whose request reached the
+  rx domain only after a reset that STATUS[8] missed.
 * A new rx access waits until the handshake of the previous one has ended.
-* The request is never withdrawn. A request caught by an rx reset is
-  answered, once the reset ends, without being performed, and STATUS[9]
-  stays set until then.
-* Writes to the staged words 0 to 2 wait while a commit is in flight.
+* The request is never withdrawn. A request that has reached the rx domain
+  when its reset ends is answered, once the reset ends, without being
+  performed, and STATUS[9] stays set until then.
+* Writes to the staged words 0 to 2 wait while the request of an rx access
+  is up (a commit in flight, or an access that ended with ERROR before its
+  answer), except while STATUS[8] is set, because a commit caught by the rx
+  reset is answered without being performed.
 * The request and held data take only the power-up reset. A write in flight
   when ``hresetn`` is asserted alone completes in the rx domain with its own
   data, although its AHB response is lost.
@@ -205,8 +217,8 @@ announcement for the ONU in training           its shadow set is refreshed from 
 two announcements before one first word        the second replaces the first, EVENTS[8]
 announcement or ADC word during rx reset,      not accepted
 or in the first cycle after rx_rst_n rises
-AHB transfer during hresetn, or in the first   not accepted, OKAY with no effect
-cycle after it rises
+AHB transfer with hresetn low in cycle q - 2   not accepted, OKAY with no effect
+or q - 1 of its address phase q
 EVENTS write and a new event, same cycle       the event is counted after the clear
 IRQ[0] set and its clear, same cycle           the set wins
 announcement in the cycle of a first word      it stays pending for the next burst,
@@ -227,8 +239,8 @@ TRAIN_CFG write that changes the hold while    outside the protocol; the hold is
 traffic runs                                   each first word, a burst that started
                                                training trains to its freeze, and a held
                                                burst stays held to its end
-hold cleared with an announcement pending      that burst trains from the old set, and
-whose shadow read came before a commit to      its write-back replaces the commit
+hold cleared with an announcement pending      outside the protocol, as a TRAIN_CFG
+whose shadow read came before a commit to      write while traffic runs
 its row
 RATE switch (traffic stopped) with the hold    the hold keeps its value
 set

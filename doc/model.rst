@@ -191,13 +191,15 @@ pipeline    2388    54          With the main cursor at 1 and shift 2, y
                                 idle cycles and a burst that loads the
                                 written-back row. Four bursts then drive every
                                 accumulator into both limits (see below).
-reset_rx    2454    35          A one-cycle pulse in mid-payload with the burst
-                                running on, a three-cycle pulse in mid-preamble
-                                with another announcement pending, a 200-cycle
-                                reset during which an rx write and read end
-                                with ERROR, an announcement and a burst in the
-                                first accepted cycle, and a first word in the
-                                cycle after the first accepted one.
+reset_rx    2454    35          A one-cycle pulse, shorter than the minimum of
+                                the specification (section Resets), in
+                                mid-payload with the burst running on, a
+                                three-cycle pulse in mid-preamble with another
+                                announcement pending, a 200-cycle reset during
+                                which an rx write and read end with ERROR, an
+                                announcement and a burst in the first accepted
+                                cycle, and a first word in the cycle after the
+                                first accepted one.
 ==========  ======  ==========  ================================================
 
 The first burst of the training case gives the convergence figures below.

@@ -131,7 +131,7 @@ low, including the cycles after any reset.
 Coefficient sets
 ----------------
 
-The top keeps the active set in ten accumulators (E4) of 24 bits. The
+The top keeps the active set in L + 5 accumulators (E4) of 24 bits. The
 coefficient of an accumulator is its top W bits, ``acc[23:24-W]``. Word *c*
 is equalized with the coefficients that the accumulators hold in cycle
 *c* + 3, for every term. Loading a set writes ``{coefficient, zeros}`` into
@@ -228,12 +228,14 @@ of 0 trains nothing and writes nothing back. Valid words after the freeze,
 and the words of unannounced bursts, are equalized but never train.
 
 At the freeze the trained coefficients are written back to the ONU's store
-row, with zeros in the reserved bits. The write-back reaches the store before
-the shadow read of any announcement accepted after the freeze. If the pending announcement is for the
-ONU in training, its shadow set is refreshed from the frozen set at the
-freeze, since its row was read before the write-back. The next first word
-always comes after the freeze, because a burst is at least one word long and
-its end precedes the next first word.
+row, with zeros in the reserved bits. A freeze that comes before the burst's
+set is active (a burst of one or two words) writes back that set unchanged.
+The write-back reaches the store before the shadow read of any announcement
+accepted after the freeze. If the pending announcement is for the ONU in
+training, its shadow set is refreshed from the frozen set at the freeze, since
+its row was read before the write-back. The next first word always comes after
+the freeze, because a burst is at least one word long and its end precedes the
+next first word.
 
 ``EVENTS.training`` is high from the first word of an announced burst with
 a preamble until its freeze, and stays low while ``TRAIN_CFG.hold`` is set. An rx reset ends a burst and its training
@@ -264,10 +266,7 @@ taken as a burst with a preamble length of 0:
 
 A commit reaches the first burst of its ONU whose shadow read comes after
 it, as without the hold. A burst whose shadow read came before the commit
-runs with the old set, and if the hold has been cleared before that burst
-starts, the burst trains and its write-back replaces the commit. Software
-that clears the hold therefore does so with no announcement pending, or
-commits the row again afterwards.
+runs with the old set. Software clears the hold with traffic stopped.
 
 Unannounced bursts and bursts announced with a preamble length of 0 are the
 same with and without the hold. The sequencer reads the hold only at a
@@ -360,7 +359,9 @@ both          whole block                   power-up: as both, and RATE returns 
 Each level takes ``rx_rst_n`` through its own two-flop synchronizer (the
 wrapper ``eq_reset_sync``) on its muxed clock, and the hclk side takes
 ``hresetn`` through one on hclk. Control registers have a synchronous reset
-and datapath registers have none. In test mode the synchronizers are
+and datapath registers have none. Outside test mode, ``rx_rst_n`` is held
+low for at least two cycles of the selected rx clock, so that the
+synchronizer of every level sees it. In test mode the synchronizers are
 bypassed, so a transfer in cycle *q* is accepted when ``rx_rst_n`` is high in
 cycle *q* itself, and ``rx_rst_n`` low in cycle *q* clears ``ldpc_valid`` from
 cycle *q* + 1.
@@ -370,10 +371,11 @@ accepted when ``rx_rst_n`` was high in cycles *q* - 2 and *q* - 1. If
 ``rx_rst_n`` rises in cycle *r*, the first cycle whose transfer is accepted is
 *r* + 2. Because a first word needs an accepted cycle with ``adc_burst`` low
 before it, the earliest first word after a reset is in cycle *r* + 3, while
-an announcement is taken in cycle *r* + 2. Likewise an AHB transfer whose address phase is in hclk cycle *q* is
-accepted when ``hresetn`` was high in cycle *q* - 2, so the first one after
-``hresetn`` rises in cycle *r* is in cycle *r* + 2. While the AHB slave is in
-reset it drives ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
+an announcement is taken in cycle *r* + 2. Likewise an AHB transfer whose
+address phase is in hclk cycle *q* is accepted when ``hresetn`` was high in
+cycles *q* - 2 and *q* - 1, so the first one after ``hresetn`` rises in
+cycle *r* is in cycle *r* + 2. While the AHB slave is in reset it drives
+``ahb_hreadyout`` high and ``ahb_hresp`` OKAY.
 
 During an rx reset ``ldpc_valid`` is low and ``ldpc_soft`` is zero from cycle
 *q* + 3 on, for ``rx_rst_n`` low in cycle *q*, and words in the pipeline are
@@ -384,8 +386,10 @@ with an ERROR response while the rx domain is in reset.
 held data), take only the power-up reset. A transfer in flight when
 ``hresetn`` is asserted alone therefore completes in the rx domain with its
 own data, and the rx configuration ends either exactly old or exactly new.
-The power-up reset is ``hresetn`` and ``rx_rst_n`` low together, as seen on
-hclk.
+The power-up reset is ``hresetn`` and ``rx_rst_n`` low together, which the
+hclk side and the rx side each detect from both pins on their own clock.
+``rx_rst_n`` and ``hresetn`` are low together only in a power-up, which holds
+both low for at least 16 hclk cycles with all clocks running.
 
 Crossings
 ---------

@@ -164,9 +164,6 @@ Open, with figures in the run records:
 - a preamble that starts after symbol 0 of its first word is outside the
   specification; the design then trains on noise and writes the worse row
   back (design review, case S2);
-- staged AHB writes during an rx reset pass while a caught commit's
-  request is still up; the data are right, and the interface description
-  does not settle which behaviour is intended (testbench manual, limits);
 - the cell count, about twice the specification's estimate at every tap
   count (the locked size limit still holds).
 
