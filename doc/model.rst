@@ -200,6 +200,15 @@ reset_rx    2454    35          A one-cycle pulse, shorter than the minimum of
                                 announcement and a burst in the first accepted
                                 cycle, and a first word in the cycle after the
                                 first accepted one.
+refresh     1580    37          ONU 70 is announced with a 20-word preamble
+                                and ends after 22 words, so it freezes at once.
+                                Its next burst, announced in the cycle after
+                                the first word, starts one idle cycle after
+                                the end, and ONU 71 is announced in that first
+                                word. The second burst has a 4-word preamble.
+                                ONUs 72 and 73 repeat this with a second burst
+                                of preamble 0. ``EVENTS`` and the rows are read
+                                after each.
 ==========  ======  ==========  ================================================
 
 The first burst of the training case gives the convergence figures below.
@@ -343,6 +352,8 @@ pipeline    rounding slicer, latency of 9, freeze at the word count, and for
 reset_rx    sets kept over a reset, pending announcement kept over a reset,
             first word without an accepted low cycle before it, burst ended by
             a reset
+refresh     no same-ONU refresh, a refresh lost when the cycle after the
+            freeze is a first word that brings a new announcement
 ==========  ===================================================================
 
 The faults of the training loop stand for single gates or register bits. The
@@ -365,11 +376,12 @@ slicer floor at the pipeline values, the PRBS15, the 10-cycle latency, a
 reset pulse, the convergence figures at 3 and 5 taps, the update sign, the
 update timing with the normal freeze, the early freeze with the next ONU's
 set untouched, the accumulator adder, the accumulator limits, the 40-cycle
-gap and the moving coefficients of the small-step bursts. Tests run each new
+gap, the moving coefficients of the small-step bursts and the refreshed set
+that the first word after an early freeze takes. Tests run each new
 check against a bad input and pass only if the check fails: the update sign
 flipped, a latency of 9, a case without limits, a gap of 41 cycles, the
-frozen classes of the first training burst, and seven wrong models that the
-new vectors must expose.
+frozen classes of the first training burst, a refresh lost to that first
+word, and seven wrong models that the new vectors must expose.
 
 The model also rechecks committed folders. The command
 ``python3 model/manama_eq_model.py tests/cases/taps3/*/`` reruns each case and

@@ -4,7 +4,8 @@ Top-level testbench
 The testbench ``manama_eq_tb`` drives one instance of ``manama_eq``, named
 ``dut``, through its ports alone and checks every output in every rx and hclk
 cycle. It never reaches inside the design and never writes files. Eight of
-the twelve runs replay the six vector cases of the reference model. Three
+the twelve runs replay the seven vector cases of the reference model, the
+two workload runs two cases each. Three
 others generate their own traffic and predict it with a kernel of the bench,
 written from *Manama-EQ specification*, section Samples and kernel. The
 test_mode run replays the workload case and then generates traffic, with the
@@ -42,7 +43,10 @@ an hclk cycle of the bench are both a ``scan_clk`` cycle there.
 The AHB master issues one transfer at a time. The address phase lasts one
 cycle, the write data follows in the data phase, and the master waits in the
 data phase until ``ahb_hreadyout`` is high. A transfer that waits more than
-400 hclk cycles fails the run.
+400 hclk cycles fails the run. The reset_h runs also issue chains of
+transfers back to back, as a pipelined master does: the address phase of
+each transfer is driven through the data phase before it and is taken in
+that transfer's last cycle.
 
 Power-up
 --------
@@ -160,6 +164,26 @@ the specification (*f* + *P* + 11, or the burst end *e* for an early
 freeze). It requires announcements at every offset from -6 to +1 of a
 normal freeze and from -5 to +1 of an early freeze.
 
+The workload runs go on with the refresh case once the workload case and
+its figures are done. The case starts with an rx reset of its own and
+writes its configuration and rows, so the bench only starts its counters
+again, and every line and read is compared as in any vector run. In the
+case a burst of ONU 70 with a 20-word preamble is announced 17 cycles before
+its first word *f*, and the next burst of ONU 70 is announced in cycle
+*f* + 1. The first burst ends after 22 words, in its preamble, so it
+freezes at once in cycle *f* + 22 while the second announcement is pending.
+The second burst starts in cycle *f* + 23, and the announcement of another
+ONU comes in that first word. By *Manama-EQ specification*, section Bursts,
+and the rule for an announcement in the cycle of a first word in "Where
+requests meet" of the interface description, the second burst takes the
+frozen set from its first word on, its write-back builds on that set, and
+the third announcement waits for the burst after it with ``EVENTS[8]``
+clear. The case plays this with a second burst of a 4-word preamble, and
+again with ONU 72 and a second burst of preamble 0, and reads ``EVENTS``
+and both rows after each. The survey requires both, with the second first word exactly one
+cycle after the burst end and the other ONU announced in it, and reports
+the result as a ``CHECK`` line.
+
 Generated runs
 --------------
 
@@ -200,7 +224,50 @@ reset_h (25G and 12.5G)
   hold the value of the cut write. The wait states of the new accesses are
   printed.
 
-  With traffic stopped, ``rx_rst_n`` is held low until ``STATUS[8]`` is set.
+  With traffic stopped, rx accesses are then issued in chains of five,
+  back to back, while ``rx_rst_n`` is held low for 2, 3 or 4 rx cycles from
+  0 to 12 rx cycles after the first address phase. Pulses are at least two
+  rx cycles long, because each of the five levels takes ``rx_rst_n``
+  through a synchronizer of its own (specification, section Resets). Each
+  of the 39 placements is tried at eight phases of the hclk edge of the
+  first address phase against the rx clock, spread evenly over the rx
+  period, and with two chains. The bench reaches each phase within a few
+  tens of ps by idle hclk cycles before the chain.
+
+  ====================  =====================================================
+  chain                 accesses, in order
+  ====================  =====================================================
+  reads first           ``TRAIN_CFG`` read, word 0 read of row 44, ``EVENTS``
+                        read, ``PRBS_SEED`` write, ``SOFT_CFG`` read
+  commit first          ``SOFT_CFG`` read, commit of row 45, ``TRAIN_CFG``
+                        write, word 0 read of row 44, ``EVENTS`` read
+  ====================  =====================================================
+
+  Every register and row holds a value that no other access returns, every
+  write brings a new one, and ``EVENTS`` reads 0. A read that ends with
+  OKAY must return its own register or row word. Once ``STATUS[9:8]`` has
+  cleared, words 1 to 3 of the snapshot, ``TRAIN_CFG``, ``PRBS_SEED`` and
+  row 45 are read back. A write that ended with OKAY must read back its
+  new value, and one that ended with ERROR the old or the new one. The
+  snapshot words must be those of row 44 after an OKAY read of its word 0,
+  and those of row 44 or of the snapshot before after ERROR. An access may
+  end with ERROR only when the reset meets it: ``rx_rst_n`` fell before its
+  response, and its data phase started less than three rx cycles and three
+  hclk cycles after ``rx_rst_n`` rose. That is the time ``STATUS[8]`` takes
+  to clear through the two synchronizers, with one cycle of each clock
+  added for the edges. At least one access must end with ERROR.
+
+  Each chain is followed at once by 16 ``STATUS`` reads, back to back. A
+  single ``TRAIN_CFG`` read and a single word 0 read of row 44 are then
+  made with the same pulses and with none, each followed by 16 ``STATUS``
+  reads and held to the same rules. For each last rx access of a chain and
+  each single read, the bench counts the hclk cycles from its response to
+  the first ``STATUS`` read with ``STATUS[9]`` = 0, and prints the largest
+  count with and without ``rx_rst_n`` low between its address phase and its
+  response as an ``INFO`` line. The documents give no bound for it, so the
+  count is not judged.
+
+  Next, ``rx_rst_n`` is held low until ``STATUS[8]`` is set.
   A ``TRAIN_CFG`` read, a ``SOFT_CFG`` write and a row read, back to back,
   must end with ERROR, an ``ID`` read after them with OKAY, and
   ``STATUS[9]`` must stay clear, because no request was made. After
@@ -298,9 +365,11 @@ Runs
 ===========================  ================================================  ============
 run                          what it checks                                    review items
 ===========================  ================================================  ============
-test=workload                sustained 25G workload of five announced          R8, R13
-                             bursts, throughput and latency
-test=workload +rate=12g5     the same at 12.5G                                 R8, R13
+test=workload                sustained 25G workload of five announced          R3, R8, R13
+                             bursts, throughput and latency, then the
+                             refresh case: a same-ONU burst in the first
+                             word after an early freeze
+test=workload +rate=12g5     the same at 12.5G                                 R3, R8, R13
 test=training                400-word preamble on a two-tap channel, the       R1, S2
                              error trend and the trained row, small steps
                              for every class, the training loop, a
@@ -320,6 +389,7 @@ test=reset_h                 hresetn at offsets 0 to 3 after a                 R
                              configuration write and a row commit, writes
                              into hresetn, an access after hresetn cut a
                              handshake, rx accesses around rx resets,
+                             back-to-back rx accesses through rx resets,
                              staged writes behind a caught commit
 test=reset_h +rate=12g5      the same at 12.5G, with RATE kept                 R4, R5, S6
 test=rate_switch             25G to 12.5G and back, completion time,           R15, S4
@@ -348,6 +418,11 @@ tool takes these lines as the figures ``bench_latency_cycles``,
 ``bench_training_loop_cycles`` and so on, which the specification's goals
 bound.
 
+The reset_h runs print the hclk cycles from the response of an rx access
+until ``STATUS[9]`` reads 0 as an ``INFO`` line, because the documents give
+no bound for them. At 3 taps the largest count is 3 without an rx reset and
+5 with one during the access at 25G, and 4 and 7 at 12.5G.
+
 Running
 -------
 
@@ -359,7 +434,7 @@ to ``build/bench/taps<L>/src``, edits ``LINEAR_TAPS`` in the copy of
 ``eq_pkg``, and for values other than 3 generates the vectors with
 ``model/gen_cases.py`` into ``build/bench/taps<L>/cases``. One value takes
 about three minutes, nearly all of it in the C++ build. The twelve runs take
-about two seconds together, a fifth of it in the test_mode run.
+about four seconds together, three quarters of it in the two reset_h runs.
 
 The bench was shown to fail on bad input. One soft bit flipped in a valid
 line of the workload ``expect.hex`` gave ``BENCH FAIL`` at that stream
@@ -433,6 +508,43 @@ update                                                  stream cycle 469. With t
 The copy with the cancelled shadow read passed the earlier sequence
 vectors, which had no announcement near a freeze.
 
+The refresh case and the back-to-back chains were shown to fail on the top's
+RTL with the two faults below, and to pass once the RTL was mended. The
+other runs passed in both.
+
+======================================================  =================================
+fault                                                   result
+======================================================  =================================
+a new announcement in the write-back cycle drops the    workload at both rates: all 20
+same-ONU refresh, also when that cycle is a first word  words of both second bursts wrong
+that takes the pending announcement                     from stream cycles 752 and 1183,
+                                                        and word 0 of row 70 read back
+                                                        0xfe00a000, its committed value,
+                                                        for 0xfd00afff
+an rx reset clears the acknowledge of a request that    reset_h at 25G: the word 0 read
+the hclk side has already taken                         of row 44 in second place of the
+                                                        reads-first chain ended with OKAY
+                                                        and the data of an earlier
+                                                        commit, for pulses ending 10 rx
+                                                        cycles after the first address
+                                                        phase (2 cycles from 8, 3 from 7,
+                                                        4 from 6) at phases 2 and 3 of
+                                                        8. At 12.5G, for pulses from 2
+                                                        to 4 rx cycles in, the EVENTS
+                                                        read in third place ended with
+                                                        OKAY and word 0 of row 44
+                                                        (0x17379825), and the TRAIN_CFG
+                                                        write of the commit-first chain
+                                                        ended with OKAY and read back
+                                                        its old value. The probe of rx
+                                                        requests failed at both rates
+======================================================  =================================
+
+At 25G the second fault shows only in a narrow band of phases of hclk
+against rx_fast. Chains that started at whatever phase the run had reached
+missed it, and a quarter of the rx period per phase caught it in two
+placements, so each placement is tried at eight set phases.
+
 Probes
 ------
 
@@ -454,8 +566,12 @@ mux legs            asserts, from the eighth rx_slow edge on, that no mux of
                     the leg in use, and the changes of the top's leg
 refreshes           records where the shadow read of the announcement stands
                     at each same-ONU refresh (queued, granted, in flight,
-                    returning or done) and asserts that the refreshed set
+                    returning or done), counts the refreshes made in the
+                    cycle of a first word, and asserts that the refreshed set
                     stays in the shadow register until it is loaded
+rx requests         asserts that each rx request rises only while the rx side
+                    sees no request and has no acknowledge up, and counts the
+                    requests
 cut handshakes      counts the rx handshakes that ``hresetn`` cut while their
                     request or acknowledge was up, and the new rx accesses
                     that began to wait while one of them was still up
@@ -465,16 +581,19 @@ training loop       cycles from the first cycle in which ``train_s6`` of slice
 ==================  ===========================================================
 
 All twelve runs passed with the probes at 3 taps, with no overlap of the mux
-legs and no refreshed set overwritten, and every run that trains reads a
-training loop of 4 cycles, as the bench does at the ports.
+legs, no refreshed set overwritten and no rx request raised early, and every
+run that trains reads a training loop of 4 cycles, as the bench does at the
+ports.
 
 =========================  ====================================================
 run                        probe counts
 =========================  ====================================================
-test=reset_h               26 rx resets and 23 ``hresetn`` pulses at 25G, 20
-                           handshakes cut, 7 accesses started behind one
+test=workload, both rates  2 refreshes, both in the cycle of a first word
+test=reset_h               728 rx resets and 23 ``hresetn`` pulses at 25G, 20
+                           handshakes cut, 7 accesses started behind one,
+                           4,731 rx requests
 test=reset_h +rate=12g5    the same resets at 12.5G, 20 handshakes cut, 15
-                           accesses started behind one
+                           accesses started behind one, 4,638 rx requests
 test=reset_rx, both rates  4 rx resets at each rate
 test=rate_switch           4 leg changes and a power-up reset at 12.5G
 test=sequence              13 refreshes, with the shadow read queued, granted,
@@ -498,7 +617,10 @@ eq_slice   28 of 30, 18 of 20          28 of 30, 18 of 20
 The survivor of the top, ``'~rx_reset_sync'`` stuck at 0 in ``held_busy``
 of ``eq_ahb``, stops staged writes from waiting. The staged writes behind a
 caught commit in the reset_h runs now catch it. The slice's four survivors
-change nothing that the ports of ``manama_eq`` can show.
+change nothing that the ports of ``manama_eq`` can show. With the refresh
+case and the back-to-back chains, on the top's RTL with the same-ONU refresh
+in a first-word cycle and the acknowledge kept through an rx reset, the
+top's draw is caught 30 of 30 and 20 of 20, with no survivor.
 
 =====================================  ========================================
 slice mutant                           why no test at the ports sees it
@@ -543,10 +665,16 @@ the slow leg's enable                  the slow leg open without waiting for
 =====================================  ========================================
 
 With ``--only coverage`` the runs of this bench reach 99.8% of the top's
-lines (518 of 519) and 99.5% of its branches (220 of 221), against 98.8%
-and 97.7% before, and 100% of both at the slice. The one line left is the
-empty default of the staging case in ``eq_ahb``, which no write reaches,
-because a write of word 3 is an rx access.
+lines (519 of 520) and 99.1% of its branches (221 of 223), against 98.8%
+and 97.7% before the checks of S2 to S6, and 100% of both at the slice. The
+one line left is the empty default of the staging case in ``eq_ahb``, which
+no write reaches, because a write of word 3 is an rx access. The other
+branch left is the stall of a staged write for a second cycle. The staged
+writes behind a caught commit reached it at 12.5G (waits of 2, 1 and 1 for
+the writes 2 to 4 hclk cycles after ``rx_rst_n`` rose) until the
+back-to-back chains moved the phase of hclk against rx_slow at that point of
+the run. They now wait 1 cycle for the writes 3 and 4 cycles after it at
+12.5G and for the write 2 cycles after it at 25G, which the check accepts.
 
 Gate-level simulations
 ----------------------
@@ -742,23 +870,26 @@ Limits
   so the bench does not depend on whether the store keeps them.
 * A one-cycle rx reset that the hclk synchronizer misses, and that ends
   before the request reaches the rx domain, leaves an rx access with OKAY
-  and performed, although the rx domain was in reset while the access waited
-  (in the 25G run, pulses 3 and 4 rx cycles after the address phase). The
-  specification asks for ERROR whenever the rx domain enters reset while an
-  access waits. The bench accepts OKAY there when the data are right, until
-  the specification settles the case of a reset too short for hclk to see.
-* A write whose address phase is in the cycle in which ``hresetn`` falls is
-  not checked, because the specification leaves its outcome open.
+  and performed (in the 25G run, pulses 3 and 4 rx cycles after the address
+  phase). Such a pulse is shorter than the specification's minimum (section
+  Resets), and the interface description gives this outcome (section
+  "Accesses that need the rx domain"). The bench accepts OKAY there when the
+  data are right.
+* The back-to-back chains accept OKAY with the right data or write for an
+  access that waited while the rx domain entered reset, as above. They
+  accept ERROR up to three rx and three hclk cycles after ``rx_rst_n``
+  rises, because the bench cannot see within a chain when ``STATUS[8]``
+  clears.
+* A write whose address phase is in the cycle in which ``hresetn`` falls
+  takes effect and ends OKAY (specification, section Resets). The bench
+  does not check this case.
 * The TRAIN_CFG and PRBS_SEED writes of the reset_h runs are made while
   traffic runs, which the protocol leaves undefined for the rx outputs. The
   traffic has no training, so the writes cannot change the outputs.
-* A staged write while the rx domain is in reset does not wait for a commit
-  that the reset caught, although ``STATUS[9]`` shows that request in
-  flight. The interface description asks staged writes to wait while a
-  commit is in flight, and the caught commit is never performed, so the
-  data are right either way. The bench checks the wait only after the
-  reset has ended, and leaves the case inside the reset open until the
-  description settles it.
+* A staged write while ``STATUS[8]`` is set does not wait for a commit that
+  the reset caught, although ``STATUS[9]`` shows that request in flight, as
+  the interface description states. The bench checks the wait only after
+  the reset has ended, and does not check the case inside the reset.
 * A preamble that does not start at symbol 0 of its first word is outside
   the protocol. The training run reports what the design does with one, and
   checks only that the case holds it.
@@ -769,10 +900,13 @@ Coefficient hold
 ----------------
 
 The checks below belong to release 1.2 and stand in the change's patch
-(``eco/hold/change.patch``), which ``make eco`` applies to a copy of the
-project. ``tb/`` and ``tests/cases/`` of the project stay as released in 1.0,
-and the lock compares them. In the patched copy the store case's write of
-``TRAIN_CFG`` with its unused bits set leaves bit 28 clear (0xEFF00140), and
+(``eco/hold/change.patch``), which ``eco/eco.py hold`` applies to a copy
+of the project (``make eco`` at commit 6398e19). ``tb/`` and
+``tests/cases/`` of the project hold release 1.0's checks with the refresh
+case and the back-to-back rx accesses added, and the patch applies to them
+as they stand. In the patched copy the store
+case's write of ``TRAIN_CFG`` with its unused bits set leaves bit 28 clear
+(0xEFF00140), and
 no other vector file changed. The generated runs of the patched bench take a
 burst's set at its announcement (the shadow read), not at its first word,
 and their bursts may be announced with a preamble.

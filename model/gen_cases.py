@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import manama_eq_model as eq  # noqa: E402
 
-CASES = ("workload", "training", "store", "sequence", "pipeline", "reset_rx")
+CASES = ("workload", "training", "store", "sequence", "pipeline", "reset_rx", "refresh")
 MASK = 0xFFFFFFFF
 SHORTEST = 600
 LONGEST = 7000
@@ -95,6 +95,15 @@ class UncancelledShadowRead(eq.Model):
     def refresh_shadow(self, announcement, frozen):
         announcement.shadow = list(frozen)
         announcement.ready = True
+
+
+# the refresh is lost when the cycle after the freeze is a first word that brings a new announcement
+class RefreshLostToFirstWord(eq.Model):
+    def refresh_shadow(self, announcement, frozen):
+        following = self.burst.freeze + 1
+        if following < len(self.cycles) and self.cycles[following].start and self.is_first_word(following):
+            return
+        super().refresh_shadow(announcement, frozen)
 
 
 class LateShadowRead(eq.Model):
@@ -859,8 +868,46 @@ def reset_rx(size):
     return case
 
 
+def refresh(size):
+    case = Case("refresh", size, 707)
+    case.start()
+    case.configure(target=320, mu=(0, 0, 15), shift=5, seed=0x4E21)
+    channel = Channel(16, post=6)
+    others = Channel(18, post=4, pre=1)
+    pairs = ((70, 71, 4), (72, 73, 0))
+    for same, other, _ in pairs:
+        case.commit_row(same, size.pack_row(case.row(10, post=(-1,))))
+        case.commit_row(other, size.pack_row(case.row(17, post=(-4, 1), pre=(-1,))))
+    case.settle(100)
+
+    # a burst that ends in its preamble freezes at once, and the next burst of its ONU starts one
+    # idle cycle later. that first word brings the announcement of another ONU, which stays pending
+    # while the first word takes the refreshed set. the second burst trains in the first pair and
+    # not in the second
+    case.notes["refresh"] = []
+    for same, other, preamble in pairs:
+        case.announce(same, 20)
+        case.idle(16)
+        first = case.burst(channel, 22, preamble=20)
+        case.announce(same, preamble, at=first + 1)
+        case.idle(1)
+        second = case.burst(channel, 20, preamble=preamble)
+        case.announce(other, 5, at=second)
+        case.idle_until(second + 40)
+        case.burst(others, 25, preamble=5)
+        case.idle(20)
+        case.read(eq.EVENTS, mask=0x7FF, want=0)
+        case.read_row(same, avoid=size.pack_row(case.row(10, post=(-1,))))
+        case.read_row(other)
+        case.settle(60)
+        case.notes["refresh"].append((first, second))
+    case.finish()
+    case.mutants = [NoRefresh, RefreshLostToFirstWord]
+    return case
+
+
 BUILDERS = {"workload": workload, "training": training, "store": store,
-            "sequence": sequence, "pipeline": pipeline, "reset_rx": reset_rx}
+            "sequence": sequence, "pipeline": pipeline, "reset_rx": reset_rx, "refresh": refresh}
 
 
 # checks and output
@@ -1038,6 +1085,7 @@ CONTENT = {
     "sequence": "same-ONU refresh around the freeze, lost and replaced, early end",
     "pipeline": "slicer floor, 40-cycle gap after a training, accumulator limits",
     "reset_rx": "rx resets in payload, preamble and before traffic",
+    "refresh": "same-ONU refresh in the first word after an early freeze",
 }
 
 

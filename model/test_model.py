@@ -308,6 +308,41 @@ def test_small_steps_move_every_coefficient_and_the_check_sees_frozen_ones():
     assert gen_cases.unmoved(result, first, preamble, SIZE) == list(range(SIZE.taps, SIZE.coefs))
 
 
+# same-ONU refresh in the first word after an early freeze
+
+def first_word_refresh(model):
+    case = gen_cases.refresh(SIZE)
+    result = model(SIZE.taps).run(case.cycles, case.ops)
+    assert not result.warnings
+    for first, second in case.notes["refresh"]:
+        (freeze, onu, frozen, early), = [entry for entry in result.freezes if first < entry[0] < second]
+        assert early and freeze == first + 22 == second - 1
+        started = next(shadow for t, _, shadow in result.loads if t == first + 2)
+        loaded = next(shadow for t, _, shadow in result.loads if t == second + 2)
+        assert loaded == frozen != started
+        # the announcement in that first word stays pending for the burst after it
+        third = next(burst for burst in result.bursts if burst.first > second)
+        assert third.announced and third.onu != onu and case.cycles[second].start
+
+
+def test_first_word_after_an_early_freeze_takes_the_refreshed_set():
+    first_word_refresh(eq.Model)
+
+
+def test_refresh_check_fails_when_the_first_word_loses_the_refresh():
+    with pytest.raises(AssertionError):
+        first_word_refresh(gen_cases.RefreshLostToFirstWord)
+
+
+def test_refresh_case_exposes_a_refresh_lost_to_the_first_word():
+    case = gen_cases.refresh(SIZE)
+    reference = eq.Model(SIZE.taps).run(case.cycles, case.ops)
+    lost = gen_cases.RefreshLostToFirstWord(SIZE.taps).run(case.cycles, case.ops)
+    for _, second in case.notes["refresh"]:
+        assert reference.outputs[second + eq.LATENCY][1]
+        assert reference.outputs[second + eq.LATENCY] != lost.outputs[second + eq.LATENCY]
+
+
 # wrong models that the new vectors must expose
 
 def test_fault_models_without_a_fault_match_the_model():

@@ -9,6 +9,7 @@ module manama_eq_probes
   input logic [SLICES:0]        en_fast,
   input logic [SLICES:0]        en_slow,
   input logic                   refresh,
+  input logic                   first_word,
   input logic                   shadow_pending,
   input logic                   command_shadow,
   input logic                   flight_shadow,
@@ -21,7 +22,10 @@ module manama_eq_probes
   input logic                   hclk,
   input logic                   hreset,
   input logic                   ahb_busy,
-  input logic                   ahb_waiting
+  input logic                   ahb_waiting,
+  input logic                   request,
+  input logic                   request_seen,
+  input logic                   answer
 );
 
   // mux legs
@@ -95,6 +99,7 @@ module manama_eq_probes
   int refresh_flight = 0;
   int refresh_returning = 0;
   int refresh_idle = 0;
+  int refresh_first = 0;
   int overwritten = 0;
   bit holding = 1'b0;
   logic [COEF_BUS_W-1:0] refreshed;
@@ -113,6 +118,7 @@ module manama_eq_probes
       else if (command_shadow) refresh_granted++;
       else if (shadow_pending) refresh_queued++;
       else refresh_idle++;
+      if (first_word) refresh_first++;
       refreshed = active_set;
       holding = 1'b1;
     end
@@ -146,12 +152,30 @@ module manama_eq_probes
     waiting_previous = ahb_waiting;
   end
 
+  // a new rx request rises only after the rx side has seen the previous one fall and dropped its
+  // acknowledge. Both follow the request only through the rx synchronizer, so neither can change
+  // with it in the time step in which it rises
+  int requests = 0;
+  int early_requests = 0;
+
+  always @(posedge request) begin
+    requests++;
+    if (request_seen || answer) begin
+      early_requests++;
+      $error("rx request raised while the rx side still sees the previous one: req_sync %b, ack %b", request_seen,
+             answer);
+    end
+  end
+
   final begin
     $display("PROBE mux legs: %0d overlaps, %0d leg changes, rx resets %0d at 25G and %0d at 12.5G, hresetn %0d and %0d, power-up %0d and %0d",
              overlaps, leg_changes, resets_fast, resets_slow, hresets_fast, hresets_slow, power_ups_fast,
              power_ups_slow);
-    $display("PROBE refreshes: shadow read queued %0d, granted %0d, in flight %0d, returning %0d, done %0d, %0d sets overwritten",
-             refresh_queued, refresh_granted, refresh_flight, refresh_returning, refresh_idle, overwritten);
+    $display("PROBE refreshes: shadow read queued %0d, granted %0d, in flight %0d, returning %0d, done %0d, %0d in a first-word cycle, %0d sets overwritten",
+             refresh_queued, refresh_granted, refresh_flight, refresh_returning, refresh_idle, refresh_first,
+             overwritten);
+    $display("PROBE rx requests: %0d, %0d raised while the rx side still saw the previous one", requests,
+             early_requests);
     $display("PROBE handshakes cut by hresetn: %0d, rx accesses started while one was up: %0d", cut_handshakes,
              queued_accesses);
     if (error_cycle >= 0 && update_cycle >= 0)
@@ -171,6 +195,7 @@ bind manama_eq manama_eq_probes u_probes (
   .en_slow        ({u_slice_3.u_clock_mux.en_slow, u_slice_2.u_clock_mux.en_slow, u_slice_1.u_clock_mux.en_slow,
                     u_slice_0.u_clock_mux.en_slow, u_clock_mux.en_slow}),
   .refresh        (u_sequencer.refresh),
+  .first_word     (u_sequencer.first),
   .shadow_pending (u_store.shadow_pending),
   .command_shadow (u_store.command_shadow),
   .flight_shadow  (u_store.flight_shadow),
@@ -183,5 +208,8 @@ bind manama_eq manama_eq_probes u_probes (
   .hclk           (u_ahb.hclk_int),
   .hreset         (u_ahb.hreset),
   .ahb_busy       (u_ahb.busy),
-  .ahb_waiting    (u_ahb.state == 3'd3 && !u_ahb.started && !u_ahb.hreset)
+  .ahb_waiting    (u_ahb.state == 3'd3 && !u_ahb.started && !u_ahb.hreset),
+  .request        (u_ahb.req),
+  .request_seen   (u_ahb.u_rx.req_sync),
+  .answer         (u_ahb.u_rx.ack)
 );

@@ -217,6 +217,11 @@ module manama_eq_tb;
 
   bit rx_reset_ended = 1'b0;
   logic [31:0] snooped_train_cfg = '0;
+  realtime rx_fell_ns = -1.0;
+  realtime rx_rose_ns = -1.0;
+
+  always @(negedge rx_rst_n) rx_fell_ns = $realtime;
+  always @(posedge rx_rst_n) rx_rose_ns = $realtime;
 
   // vectors
   logic [171:0] stim [MAX_LINES];
@@ -1073,6 +1078,25 @@ module manama_eq_tb;
            covered);
   endtask
 
+  // same-ONU bursts one idle cycle after an early freeze, whose first word announces another ONU
+  task automatic survey_first_word_refresh(output int trained, output int untrained);
+    trained = 0;
+    untrained = 0;
+    foreach (trained_first[b]) begin
+      int end_cycle, taken;
+      end_cycle = trained_end[b];
+      if (end_cycle > trained_first[b] + trained_preamble[b] + 10 || end_cycle + 1 >= stream_length) continue;
+      if (!stim[end_cycle + 1][166] || !stim[end_cycle + 1][165]) continue;
+      if (int'(stim[end_cycle + 1][164:156]) == trained_onu[b]) continue;
+      taken = -1;
+      for (int i = trained_first[b] + 1; i <= end_cycle; i++)
+        if (stim[i][165]) taken = i;
+      if (taken < 0 || int'(stim[taken][164:156]) != trained_onu[b] || end_cycle + 1 - taken < 16) continue;
+      if (stim[taken][155:144] != 0) trained++;
+      else untrained++;
+    end
+  endtask
+
   // vector runs
   int ops_done = 0;
   int ops_compared = 0;
@@ -1180,6 +1204,43 @@ module manama_eq_tb;
              compared_valid * 24 - soft_count[0] - soft_count[15] - soft_count[16] - soft_count[31]);
   endtask
 
+  // the refresh case starts with an rx reset of its own and writes its configuration and rows, so
+  // only the counters of the bench start again
+  task automatic run_refresh_case();
+    string rate_label;
+    int trained, untrained;
+    rate_label = pick(slow_rate, "12.5G", "25G");
+    compared_cycles = 0;
+    compared_valid = 0;
+    rx_mismatches = 0;
+    ops_done = 0;
+    ops_compared = 0;
+    ops_error_expected = 0;
+    burst_starts.delete();
+    trained_first.delete();
+    trained_onu.delete();
+    trained_preamble.delete();
+    trained_end.delete();
+    load_case({cases_dir, "/refresh"});
+    survey_trained_bursts();
+    survey_first_word_refresh(trained, untrained);
+    deadline_ns = $realtime + 200.0 + stream_length * 2.0 * rx_period_ns() + op_count * 100.0 * ahb_period_ns;
+    stream_index = 0;
+    stream_done = 1'b0;
+    play_ops();
+    wait (stream_done);
+
+    report({"vectors refresh ", rate_label},
+           $sformatf("%0d cycles compared, %0d valid words, %0d mismatches", compared_cycles, compared_valid,
+                     rx_mismatches), rx_mismatches == 0 && compared_valid > 0);
+    report("AHB operations", $sformatf("%0d of %0d done, %0d reads compared", ops_done, op_count, ops_compared),
+           ops_done == op_count);
+    report({"same-ONU refresh in a first word ", rate_label},
+           $sformatf("%0d bursts one idle cycle after an early freeze of their ONU with a preamble, %0d without, each first word announcing another ONU",
+                     trained, untrained),
+           trained > 0 && untrained > 0);
+  endtask
+
   task automatic run_vectors(input string case_name);
     string folder;
     string rate_label;
@@ -1237,6 +1298,7 @@ module manama_eq_tb;
         if (!test_clocking) begin
           $display("FIGURE symbols_per_cycle_%s %0.3f", pick(slow_rate, "12g5", "25g"), symbols);
           $display("FIGURE latency_cycles %0d", latency_max);
+          run_refresh_case();
         end
       end
       "training": begin
@@ -1738,6 +1800,311 @@ module manama_eq_tb;
            errors == errors_before);
   endtask
 
+  // back-to-back transfers
+  localparam int CHAIN_MAX = 40;
+  bit chain_write [CHAIN_MAX];
+  logic [15:0] chain_address [CHAIN_MAX];
+  logic [31:0] chain_wdata [CHAIN_MAX];
+  logic [31:0] chain_rdata [CHAIN_MAX];
+  bit chain_error [CHAIN_MAX];
+  realtime chain_start_ns [CHAIN_MAX];
+  realtime chain_end_ns [CHAIN_MAX];
+  int chain_length = 0;
+
+  function automatic void chain_add(input bit write, input logic [15:0] address, input logic [31:0] data = 32'h0);
+    chain_write[chain_length] = write;
+    chain_address[chain_length] = address;
+    chain_wdata[chain_length] = data;
+    chain_length++;
+  endfunction
+
+  task automatic chain_address_phase(input int index);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = chain_address[index];
+    ahb_hwrite = chain_write[index];
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic ahb_chain(input int offset = 0, input int width = 0);
+    int waits;
+    hclk_drive_point();
+    if (width > 0) begin
+      rx_low_from = rx_cycle + 1 + offset;
+      rx_low_until = rx_low_from + width;
+    end
+    chain_address_phase(0);
+    hclk_sample_point();
+    if (ahb_hready !== 1'b1) fail($sformatf("address phase of %h with hready low", chain_address[0]));
+    for (int i = 0; i < chain_length; i++) begin
+      hclk_drive_point();
+      chain_start_ns[i] = $realtime - H_DRIVE_NS;
+      if (chain_write[i]) ahb_hwdata = chain_wdata[i];
+      if (i + 1 < chain_length) begin
+        chain_address_phase(i + 1);
+      end else begin
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+      waits = 0;
+      forever begin
+        hclk_sample_point();
+        if (ahb_hreadyout === 1'b1) break;
+        waits++;
+        if (waits > AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB %s of %h in a chain: no response within %0d hclk cycles",
+                         pick(chain_write[i], "write", "read"), chain_address[i], AHB_WAIT_LIMIT));
+          break;
+        end
+        hclk_drive_point();
+      end
+      chain_rdata[i] = ahb_hrdata;
+      chain_error[i] = (ahb_hresp === 1'b1);
+      chain_end_ns[i] = $realtime + H_SAMPLE_NS;
+    end
+    ahb_last_end = chain_end_ns[chain_length - 1];
+  endtask
+
+  // STATUS[8] clears within two rx and two hclk cycles of the rise of rx_rst_n, and one more of each
+  // is allowed for the clock edges
+  function automatic bit reset_meets(input int index);
+    realtime clear_ns;
+    if (rx_fell_ns < 0.0 || rx_rose_ns < rx_fell_ns) return 1'b0;
+    clear_ns = rx_rose_ns + 3.0 * rx_period_ns() + 3.0 * ahb_period_ns;
+    return rx_fell_ns < chain_end_ns[index] && chain_start_ns[index] < clear_ns;
+  endfunction
+
+  function automatic bit reset_during(input int index);
+    if (rx_fell_ns < 0.0 || rx_rose_ns < rx_fell_ns) return 1'b0;
+    return rx_fell_ns < chain_end_ns[index] && rx_rose_ns > chain_start_ns[index] - ahb_period_ns;
+  endfunction
+
+  // hclk cycles from a response until STATUS[9] reads 0
+  int release_most [2] = '{-1, -1};
+  int release_count [2] = '{0, 0};
+
+  task automatic record_release(input int index);
+    int cycles, group;
+    logic [31:0] status;
+    cycles = -1;
+    for (int i = index + 1; i < chain_length && cycles < 0; i++)
+      if (chain_address[i] == ADDR_STATUS && chain_rdata[i][9] === 1'b0) cycles = i - index;
+    if (cycles < 0) begin
+      wait_status(32'h200, 32'h0, "STATUS[9] after an rx access", status);
+      cycles = int'(($realtime + H_SAMPLE_NS - chain_end_ns[index]) / ahb_period_ns + 0.5);
+    end
+    group = reset_during(index);
+    release_count[group]++;
+    if (cycles > release_most[group]) release_most[group] = cycles;
+  endtask
+
+  // rx accesses back to back through an rx reset
+  localparam int PULSE_OFFSETS = 13;
+  localparam int PULSE_WIDTH_MIN = 2;
+  localparam int PULSE_WIDTH_MAX = 4;
+  localparam int PULSE_PHASES = 8;
+  localparam int RELEASE_POLLS = 16;
+
+  // idle until the hclk edge of the next address phase lies within a few tens of ps of the given
+  // phase of the rx clock, so that each placement of the reset meets the same phases whatever ran
+  // before it
+  localparam int ALIGN_SEARCH = 48;
+
+  task automatic align_to_rx(input int part);
+    realtime edge_ns, target, phase, distance, best;
+    int idle;
+    target = (real'(part) + 0.5) * rx_period_ns() / PULSE_PHASES;
+    edge_ns = HCLK_PHASE_NS + HCLK_NS * ($floor(($realtime - HCLK_PHASE_NS) / HCLK_NS) + 1.0);
+    best = rx_period_ns();
+    idle = 0;
+    for (int k = 0; k < ALIGN_SEARCH; k++) begin
+      phase = edge_ns + k * HCLK_NS - period_ns / 2.0;
+      phase = phase - rx_period_ns() * $floor(phase / rx_period_ns());
+      distance = phase > target ? phase - target : target - phase;
+      if (rx_period_ns() - distance < distance) distance = rx_period_ns() - distance;
+      if (distance < best) begin
+        best = distance;
+        idle = k;
+      end
+    end
+    hclk_idle(idle);
+  endtask
+
+  task automatic back_to_back_through_rx_reset();
+    logic [127:0] row, staged_row, old_row;
+    logic [31:0] train_cfg, seed, data, status;
+    logic [95:0] words, snapshot;
+    int errors_before, trial, refused, okay, unexpected;
+    int row_read, commit, train_write, seed_write;
+    errors_before = errors;
+    refused = 0;
+    okay = 0;
+    unexpected = 0;
+    row = pattern_row(44, 9);
+    write_row(44, row);
+    write_row(45, pattern_row(45, 9));
+    check_row(45, store_model[45], "row before the rx reset pulses");
+    snapshot = store_model[45][127:32];
+    ahb_write(ADDR_EVENTS, 32'h1FF);
+    ahb_check(ADDR_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS with traffic stopped");
+    ahb_read(ADDR_TRAIN_CFG, train_cfg);
+    ahb_read(ADDR_PRBS_SEED, seed);
+    trial = 0;
+
+    for (int width = PULSE_WIDTH_MIN; width <= PULSE_WIDTH_MAX; width++) begin
+      for (int offset = 0; offset < PULSE_OFFSETS; offset++) begin
+        for (int part = 0; part < PULSE_PHASES; part++) begin
+          for (int variant = 0; variant < 2; variant++) begin
+            logic [31:0] new_train, new_seed;
+            string placement;
+            trial++;
+            placement = $sformatf("rx reset of %0d rx cycles %0d rx cycles after the first address phase, hclk edge at phase %0d of %0d of the rx period",
+                                  width, offset, part, PULSE_PHASES);
+            new_train = {4'h0, 12'(trial * 37 + 5), 16'h6000 | 16'(trial)};
+            new_seed = {17'h0, 15'h4000 | 15'(trial)};
+            old_row = store_model[45];
+            staged_row = pattern_row(45, 16 + trial);
+            row_read = -1;
+            commit = -1;
+            train_write = -1;
+            seed_write = -1;
+            chain_length = 0;
+            if (variant == 0) begin
+              chain_add(1'b0, ADDR_TRAIN_CFG);
+              row_read = chain_length;
+              chain_add(1'b0, 16'h2000 | 16'(44 << 4));
+              chain_add(1'b0, ADDR_EVENTS);
+              seed_write = chain_length;
+              chain_add(1'b1, ADDR_PRBS_SEED, new_seed);
+              chain_add(1'b0, ADDR_SOFT_CFG);
+            end else begin
+              for (int w = 0; w < 3; w++) ahb_write(16'h2000 | 16'(45 << 4) | 16'(w << 2), staged_row[32 * w +: 32]);
+              chain_add(1'b0, ADDR_SOFT_CFG);
+              commit = chain_length;
+              chain_add(1'b1, 16'h2000 | 16'(45 << 4) | 16'hC, staged_row[127:96]);
+              train_write = chain_length;
+              chain_add(1'b1, ADDR_TRAIN_CFG, new_train);
+              row_read = chain_length;
+              chain_add(1'b0, 16'h2000 | 16'(44 << 4));
+              chain_add(1'b0, ADDR_EVENTS);
+            end
+            for (int i = 0; i < RELEASE_POLLS; i++) chain_add(1'b0, ADDR_STATUS);
+            align_to_rx(part);
+            ahb_chain(offset, width);
+            wait (rx_cycle > rx_low_until + 2);
+            record_release(chain_length - RELEASE_POLLS - 1);
+
+            // responses
+            for (int i = 0; i < chain_length - RELEASE_POLLS; i++) begin
+              logic [31:0] own;
+              if (chain_error[i]) begin
+                refused++;
+                if (!reset_meets(i)) begin
+                  unexpected++;
+                  fail($sformatf("%s: %s of %h in place %0d ended with ERROR, although the reset had ended",
+                                 placement, pick(chain_write[i], "write", "read"), chain_address[i], i));
+                end
+                continue;
+              end
+              okay++;
+              if (chain_write[i]) continue;
+              case (chain_address[i])
+                ADDR_TRAIN_CFG: own = train_cfg;
+                ADDR_SOFT_CFG: own = 32'(model_shift);
+                ADDR_EVENTS: own = 32'h0;
+                default: own = row[31:0];
+              endcase
+              if (chain_rdata[i] !== own)
+                fail($sformatf("%s: read of %h in place %0d ended with OKAY and %h, expected %h",
+                               placement, chain_address[i], i, chain_rdata[i], own));
+            end
+
+            // read back
+            wait_status(32'h300, 32'h0, "after back-to-back rx accesses", status);
+            for (int w = 1; w < 4; w++) ahb_read(16'h2000 | 16'(44 << 4) | 16'(w << 2), words[32 * (w - 1) +: 32]);
+            if (!chain_error[row_read] && words !== row[127:32])
+              fail($sformatf("%s: snapshot words 1 to 3 after an OKAY read of row 44 %h, expected %h",
+                             placement, words, row[127:32]));
+            if (chain_error[row_read] && words !== row[127:32] && words !== snapshot)
+              fail($sformatf("%s: snapshot words 1 to 3 %h match neither row 44 nor the snapshot before",
+                             placement, words));
+            ahb_read(ADDR_TRAIN_CFG, data);
+            if (data !== train_cfg && !(train_write >= 0 && data === new_train))
+              fail($sformatf("%s: TRAIN_CFG reads %h, expected %h or the write of %h",
+                             placement, data, train_cfg, new_train));
+            if (train_write >= 0 && !chain_error[train_write] && data !== new_train)
+              fail($sformatf("%s: TRAIN_CFG write ended with OKAY but reads %h, expected %h",
+                             placement, data, new_train));
+            train_cfg = data;
+            ahb_read(ADDR_PRBS_SEED, data);
+            if (data !== seed && !(seed_write >= 0 && data === new_seed))
+              fail($sformatf("%s: PRBS_SEED reads %h, expected %h or the write of %h",
+                             placement, data, seed, new_seed));
+            if (seed_write >= 0 && !chain_error[seed_write] && data !== new_seed)
+              fail($sformatf("%s: PRBS_SEED write ended with OKAY but reads %h, expected %h",
+                             placement, data, new_seed));
+            seed = data;
+            snapshot = words;
+            if (commit >= 0) begin
+              logic [127:0] value;
+              read_row(45, value);
+              if (value !== old_row && value !== staged_row)
+                fail($sformatf("%s: row 45 reads %h, expected %h or the commit of %h",
+                               placement, value, old_row, staged_row));
+              if (!chain_error[commit] && value !== staged_row)
+                fail($sformatf("%s: commit of row 45 ended with OKAY but the row reads %h, expected %h",
+                               placement, value, staged_row));
+              store_model[45] = value;
+              snapshot = value[127:32];
+            end
+          end
+        end
+      end
+    end
+    rx_low_from = -1;
+    rx_low_until = -1;
+    report("back-to-back rx accesses through an rx reset",
+           $sformatf("%0d chains of five with resets of %0d to %0d rx cycles at %0d offsets and %0d phases, %0d accesses OKAY with their own data or write, %0d ERROR met by the reset, %0d ERROR after it",
+                     trial, PULSE_WIDTH_MIN, PULSE_WIDTH_MAX, PULSE_OFFSETS, PULSE_PHASES, okay, refused - unexpected,
+                     unexpected),
+           errors == errors_before && refused > 0);
+  endtask
+
+  // single rx accesses with and without an rx reset
+  task automatic request_release_times();
+    logic [31:0] train_cfg, status;
+    int errors_before;
+    errors_before = errors;
+    ahb_read(ADDR_TRAIN_CFG, train_cfg);
+    for (int width = 0; width <= PULSE_WIDTH_MAX; width++) begin
+      if (width == 1) continue;
+      for (int offset = 0; offset < (width == 0 ? 1 : PULSE_OFFSETS); offset++) begin
+        for (int kind = 0; kind < 2; kind++) begin
+          chain_length = 0;
+          chain_add(1'b0, kind == 0 ? ADDR_TRAIN_CFG : 16'h2000 | 16'(44 << 4));
+          for (int i = 0; i < RELEASE_POLLS; i++) chain_add(1'b0, ADDR_STATUS);
+          ahb_chain(offset, width);
+          if (width > 0) wait (rx_cycle > rx_low_until + 2);
+          record_release(0);
+          if (chain_error[0] && !reset_meets(0))
+            fail($sformatf("single %s read with an rx reset of %0d rx cycles %0d cycles in: ERROR after the reset had ended",
+                           pick(kind == 0, "TRAIN_CFG", "row"), width, offset));
+          if (!chain_error[0] && chain_rdata[0] !== (kind == 0 ? train_cfg : store_model[44][31:0]))
+            fail($sformatf("single %s read with an rx reset of %0d rx cycles %0d cycles in: OKAY with %h",
+                           pick(kind == 0, "TRAIN_CFG", "row"), width, offset, chain_rdata[0]));
+          wait_status(32'h300, 32'h0, "after a single rx access", status);
+        end
+      end
+    end
+    rx_low_from = -1;
+    rx_low_until = -1;
+    $display("INFO STATUS[9] read 0 at most %0d hclk cycles after the response of an rx access without an rx reset (%0d accesses), at most %0d with an rx reset during the access (%0d accesses)",
+             release_most[0], release_count[0], release_most[1], release_count[1]);
+    report("STATUS[9] after rx accesses", $sformatf("%0d accesses measured", release_count[0] + release_count[1]),
+           errors == errors_before && release_count[0] > 0 && release_count[1] > 0);
+  endtask
+
   task automatic run_reset_h();
     string rate_label;
     logic [31:0] old_cfg, new_cfg, value;
@@ -1745,7 +2112,7 @@ module manama_eq_tb;
     bit completed;
     int errors_before;
     rate_label = pick(slow_rate, "12.5G", "25G");
-    deadline_ns = 60000.0;
+    deadline_ns = 400000.0;
     gen_power_up();
     gen_configure(9);
     gen_load_set(37, 1);
@@ -1821,6 +2188,8 @@ module manama_eq_tb;
 
     gen_stop();
     check_events("generated traffic");
+    back_to_back_through_rx_reset();
+    request_release_times();
     rx_reset_accesses();
     staged_writes_behind_caught_commit();
     rx_pulses_into_reads();
