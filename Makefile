@@ -2,11 +2,10 @@ FLOW := python3 flow/lib/flow.py
 CHECK := python3 scripts/check_floorplan.py
 SWEEP_TAPS := 3 4 5 6 7
 
-.PHONY: all eq_slice manama_eq eco manama_eq-early handoff check-handoff signoff signoff-eq_slice signoff-manama_eq signoff-eco own-checks-built own-checks own-checks-eco eco-paths eco-picture ci ci-model ci-eco ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
+.PHONY: all eq_slice manama_eq manama_eq-early handoff check-handoff signoff signoff-eq_slice signoff-manama_eq own-checks-built own-checks ci ci-model ci-place ci-early-eq_slice ci-early-manama_eq check-floorplan sweep clean-eq_slice clean-manama_eq
 
-# both levels to GDS, each with its reports and views, and the top's
-# metal-only change on the routed top
-all: eq_slice manama_eq eco
+# both levels to GDS, each with its reports and views
+all: eq_slice manama_eq
 
 eq_slice:
 	$(FLOW) eq_slice final report abstract gds handoff
@@ -16,42 +15,30 @@ manama_eq: eq_slice
 	$(FLOW) manama_eq final report abstract gds handoff
 	$(CHECK) manama_eq --stage final
 
-# the metal-only change of release 1.2 (TRAIN_CFG.hold) on the routed top:
-# a patched copy of the project in build/eco/hold, whose build folder holds
-# the changed top and links to the slice and to the base
-ECO := hold
-ECO_COPY := build/eco/$(ECO)
-ECO_SIGNOFF := signoff/manama_eq_$(ECO).toml
-
-eco: manama_eq
-	python3 eco/eco.py $(ECO)
-
 # the top through placement on the slice's placed views, before the slice
 # is routed
 manama_eq-early:
 	$(FLOW) manama_eq detail_place report --after detail_place --block-after detail_place
 
-# hand-off views of both levels in one folder: the slice as built, and the
-# top with the metal-only change
+# hand-off views of both levels in one folder
 HANDOFF := build/handoff
-HANDOFF_BUILD := $(ECO_COPY)/build
 handoff: all
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	for level in eq_slice manama_eq; do \
-	  cp $(HANDOFF_BUILD)/$$level/final.gds $(HANDOFF)/$$level.gds && \
-	  cp $(HANDOFF_BUILD)/$$level/final.v $(HANDOFF)/$$level.v && \
-	  cp $(HANDOFF_BUILD)/$$level/abstract/$$level.lef $(HANDOFF)/ && \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level.gds && \
+	  cp build/$$level/final.v $(HANDOFF)/$$level.v && \
+	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/ && \
 	  for corner in ss tt ff; do \
-	    cp $(HANDOFF_BUILD)/$$level/final_$$corner.spef $(HANDOFF)/$${level}_$$corner.spef && \
-	    cp $(HANDOFF_BUILD)/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/ || exit 1; \
+	    cp build/$$level/final_$$corner.spef $(HANDOFF)/$${level}_$$corner.spef && \
+	    cp build/$$level/abstract/$${level}_$$corner.lib $(HANDOFF)/ || exit 1; \
 	  done && \
-	  cp $(HANDOFF_BUILD)/$$level/handoff/* $(HANDOFF)/ || exit 1; \
+	  cp build/$$level/handoff/* $(HANDOFF)/ || exit 1; \
 	done
 	ls -l $(HANDOFF)
 
 # the views against the netlists and each block's own timing
 check-handoff:
-	python3 scripts/check_handoff.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD)
+	python3 scripts/check_handoff.py --handoff $(HANDOFF)
 
 # every level rebuilt to GDS, then the sign-off and the project's own checks.
 # the slice's sign-off runs beside the top's flow, and the own checks and the
@@ -60,15 +47,13 @@ check-handoff:
 # runs after a failed slice sign-off too, and the target fails at the end.
 # each run writes its figures to runs/signoff.csv, against which a later
 # run with --release is judged
-# the metal-only change is signed off in its copy, beside the top's
-# sign-off, and the own checks run on the base and on the changed top
 OWN_CHECKS := check-floorplan-final slvt-share clock-tree flat-timing scan-shift reset-sim rate-switch-SS rate-switch-FF
-SIGNOFF_JOBS := 4
-SIGNOFF_RUNS := eq_slice manama_eq eq_slice_$(ECO) manama_eq_$(ECO)
+SIGNOFF_JOBS := 3
+SIGNOFF_RUNS := eq_slice manama_eq
 signoff:
 	@rm -f $(foreach run,$(SIGNOFF_RUNS),build/signoff/$(run).status)
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-manama_eq signoff-eco own-checks-built own-checks-eco handoff || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-manama_eq own-checks-built handoff || status=1; \
 	for run in $(SIGNOFF_RUNS); do \
 	  code="$$(cat build/signoff/$$run.status 2>/dev/null || echo none)"; \
 	  echo "signoff run $$run: exit status $$code"; \
@@ -84,48 +69,6 @@ signoff-eq_slice: eq_slice
 signoff-manama_eq: manama_eq signoff-eq_slice
 	signoff run signoff/manama_eq.toml -j 8 --record --out build/signoff/manama_eq; \
 	echo $$? > build/signoff/manama_eq.status
-
-# the slice's sign-off runs again in the copy, on the patched RTL that its
-# bench and the top's levels check read. the change's record lands in the
-# copy's runs/signoff.csv, and its rows are taken into the project's
-signoff-eco: eco signoff-eq_slice
-	@mkdir -p build/signoff
-	cd $(ECO_COPY) && signoff run signoff/eq_slice.toml -j 8 --out build/signoff/eq_slice; \
-	echo $$? > $(CURDIR)/build/signoff/eq_slice_$(ECO).status
-	cd $(ECO_COPY) && signoff run $(ECO_SIGNOFF) -j 8 --record --out build/signoff/manama_eq_$(ECO); \
-	echo $$? > $(CURDIR)/build/signoff/manama_eq_$(ECO).status
-	python3 eco/record.py $(ECO_COPY)/runs/signoff.csv runs/signoff.csv manama_eq_$(ECO)
-
-own-checks-eco: eco
-	$(MAKE) --no-print-directory -C $(ECO_COPY) own-checks
-
-# pictures of the changed top, whole and around the change, for the run record
-ECO_PICTURE_AREA := 236 84 292 148
-eco-picture: eco
-	cd $(ECO_COPY) && ECO_MAPPING=eco/$(ECO)/mapping.tsv PICTURE_OUT=build/manama_eq/reports/eco_$(ECO) \
-	  PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui eco/picture.tcl
-	ls -l $(ECO_COPY)/build/manama_eq/reports/eco_$(ECO).png $(ECO_COPY)/build/manama_eq/reports/eco_$(ECO)_region.png
-
-# the change's new paths at SS and FF in every mode, one corner a session, on
-# the sign-off's parasitics where its run is there, for the run record
-ECO_REGISTER := spare_18_9
-ECO_ENDS := train_word=u_sequencer/train_word_reg/D train_first=u_sequencer/train_first_reg/D \
-  training=u_sequencer/events_status_reg[9]/D read_back=u_ahb/u_rx/result_reg[28]/D
-eco-paths: eco
-	@cd $(ECO_COPY) && mkdir -p build/manama_eq/reports && \
-	for mode in func_25g func_12g5 shift; do for corner in SS FF; do \
-	  lower=$$(echo $$corner | tr A-Z a-z); \
-	  spef=build/signoff/manama_eq_$(ECO)/parasitics/$$corner.spef; \
-	  test -f $$spef || spef=build/manama_eq/final_$$lower.spef; \
-	  FLOW_LIB=flow/lib FLOW_DIR=flow/manama_eq FLOW_ROOT=. FLOW_BUILD=build/manama_eq FLOW_THREADS=4 \
-	  FLOW_BLOCK_LIB_eq_slice=build/eq_slice/abstract/eq_slice_ss.lib \
-	  FLOW_BLOCK_LEF_eq_slice=build/eq_slice/abstract/eq_slice.lef \
-	  PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_SPEF=$$spef PATHS_REGISTER=$(ECO_REGISTER) \
-	  PATHS_ENDS="$(ECO_ENDS)" openroad -no_init -no_splash -exit -threads 4 eco/paths.tcl \
-	    > build/manama_eq/reports/eco_paths_$${mode}_$$lower.txt 2>&1 || exit 1; \
-	  echo "parasitics $$spef"; grep '^result' build/manama_eq/reports/eco_paths_$${mode}_$$lower.txt; \
-	done; done
 
 own-checks-built: manama_eq
 	$(MAKE) --no-print-directory own-checks
@@ -202,7 +145,7 @@ clean-manama_eq:
 	rm -rf build/manama_eq
 
 # the test command's steps, each counted, with the count as the last line
-CI_STEPS := ci-model ci-signoff-manama_eq ci-signoff-eq_slice ci-eco ci-place ci-early-eq_slice ci-early-manama_eq
+CI_STEPS := ci-model ci-signoff-manama_eq ci-signoff-eq_slice ci-place ci-early-eq_slice ci-early-manama_eq
 
 ci:
 	@passed=0; failed=0; \
@@ -218,12 +161,6 @@ ci-model:
 
 ci-signoff-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-$*
-
-# the change's RTL and bench in its patched copy, with the model's tests there
-ci-eco:
-	python3 eco/eco.py $(ECO) --copy-only
-	cd $(ECO_COPY) && python3 -m pytest -q -p no:cacheprovider model
-	cd $(ECO_COPY) && signoff run $(ECO_SIGNOFF) --only design,bench,coverage,mutants -j 8 --out build/signoff-ci
 
 ci-early-eq_slice: ci-place
 	signoff run signoff/eq_slice.toml --early build/eq_slice/global_place.odb --out build/signoff-ci-early-eq_slice

@@ -248,8 +248,10 @@ software reads STATUS before such an access after a reset. STATUS[9] stays set
 until the rx domain has answered the last request, also across an rx reset,
 and falls once the handshake is back to idle. For an access that waits for its
 answer, that is at most 3 ``hclk`` cycles after the first cycle of its
-response at 25G and 4 at 12.5G (5 ``scan_clk`` cycles in test mode). The
-register map is in the interface manual (section "Register map").
+response at 25G and 4 at 12.5G (5 ``scan_clk`` cycles in test mode). After
+an access that an rx reset met, the testbench's back-to-back chains saw it
+fall within 5 ``hclk`` cycles at 25G and 7 at 12.5G. The register map is in
+the interface manual (section "Register map").
 
 Scan
 ----
@@ -300,17 +302,13 @@ lists are empty.
 Metal-only changes
 ------------------
 
-From release 1.1 on the top's base layers stand, and a change of function
-goes in on its spare cells with new wiring on M1 to M5. Release 1.2 is the
-first such change: ``TRAIN_CFG.hold`` (specification, section Coefficient
-hold). Its views in ``build/handoff`` are those of the changed top, and the
-slice's are release 1.1's.
-
-A change lives in ``eco/NAME``: ``change.patch`` holds the RTL, bench,
-model and vector changes, ``mapping.tsv`` the spare cells used, the gate
-that each stands for and its connections, and the pins of existing cells
-that move to new nets, and ``setup.tcl`` the layers of the new wiring.
-``make eco`` (``eco/eco.py NAME``) then
+A change of function after a top's release goes in on its spare cells with
+new wiring on M1 to M5, so that its base layers stand. The scripts in
+``eco/`` do this on a routed top, and each change lives in ``eco/NAME``:
+``change.patch`` holds the RTL, bench, model and vector changes,
+``mapping.tsv`` the spare cells used, the gate that each stands for and its
+connections, and the pins of existing cells that move to new nets, and
+``setup.tcl`` the layers of the new wiring. ``eco/eco.py NAME``
 
 #. copies the committed project to ``build/eco/NAME`` and applies the patch
    there, so the release's own RTL, bench and vectors stay as they are,
@@ -318,48 +316,44 @@ that move to new nets, and ``setup.tcl`` the layers of the new wiring.
    ``files.synth``,
 #. edits the base's ``final.odb`` by the mapping (``eco/metal_patch.tcl``)
    and takes the wires of every net that lost or gained a pin,
-#. routes those nets alone in a scratch session read from the DEF, in which
-   every other net is held as special wiring (``eco/metal_route.tcl``), on
-   the layers of ``setup.tcl``,
+#. routes those nets among the other nets as they stand, on the layers of
+   ``setup.tcl``, and checks each round as the sign-off checks it
+   (``eco/metal_route.tcl``, ``eco/metal_check.tcl``),
 #. puts the new wiring into the edited database (``eco/wires.py``,
    ``eco/metal_final.tcl``), which keeps the base's technology values that
    the extraction uses, and writes the netlist, the DEF, the SPEF, the GDS,
    the timing views and the hand-off files.
 
 ``signoff/manama_eq_NAME.toml`` signs the change off in the copy, against
-the base's routed top under ``[frozen]``, and ``make eco-paths`` reports
-the new register's paths at SS and FF in every mode.
+the base's routed top under ``[frozen]``. The one change so far,
+``eco/hold`` (``TRAIN_CFG.hold``, specification, section Coefficient hold),
+was mapped onto release 1.1's routed top, and its scripts and mapping run at
+commit 6398e19 (``make eco`` there). The top handed off now was laid out
+again, so that mapping does not fit it, and the hold is not in it. The
+patch applies to the current RTL. The places of the spare groups below are
+those of run ``top_rx_mends``.
 
-=====  ================================================  =========================
-group  place (lower left, um)                            used by release 1.2
-=====  ================================================  =========================
-0-2    x = 251.4, 267.6, 283.8; y = 8.6                  none
-3-5    x = 251.4, 267.6, 283.8; y = 24.8                 none
-6-8    x = 251.4, 267.6, 283.8; y = 41.0                 none
-9-11   x = 251.3, 267.6, 283.8; y = 57.2 to 57.5         none
-12-14  x = 251.1, 267.0, 283.7; y = 73.4 to 73.7         none
-15     x = 251.6, y = 89.9                               BUF, NAND2, AND2
-16-17  x = 267.2, 283.8; y = 89.6 to 89.9                none
-18     x = 251.0, y = 104.8                              DFFHQN, BUF, OR2, AND2
-19     x = 267.3, y = 105.8                              INV, NOR2, AOI21, OR2, AND2
-20     x = 283.4, y = 106.1                              none
-=====  ================================================  =========================
+=====  ================================================
+group  place (lower left, um)
+=====  ================================================
+0-2    x = 251.4, 267.6, 283.8; y = 8.6
+3-5    x = 251.4, 267.6, 283.8; y = 24.8
+6-8    x = 251.4, 267.6, 283.8; y = 41.0
+9-11   x = 251.1, 267.6, 283.8; y = 57.2 to 57.5
+12-14  x = 251.4, 267.4, 283.4; y = 73.7 to 74.0
+15-17  x = 251.0, 267.6, 283.8; y = 89.6 to 89.9
+18-20  x = 251.2, 267.1, 283.8; y = 105.6 to 105.8
+=====  ================================================
 
 Each group holds one INV, BUF, NAND2, NOR2, AOI21, OAI21, AND2, OR2, XOR2
-and DFFHQN and a tie cell. After release 1.2, 198 spares are left: 18 groups
-whole, and in group 15 the INV, NOR2, AOI21, OAI21, OR2, XOR2 and DFFHQN,
-in group 18 the INV, NAND2, NOR2, AOI21, OAI21 and XOR2, and in group 19
-the BUF, NAND2, OAI21, XOR2 and DFFHQN. The DFFHQN has no scan input, so a
-register made of it is not on a chain.
+and DFFHQN and a tie cell, and all 210 spares of the top are free. The
+DFFHQN has no scan input, so a register made of it is not on a chain.
 
 All 21 groups stand in the east column south of the SRAMs, between
-x = 251 um and 285 um and y = 8.6 um and 108 um. None stands near the
+x = 251 um and 285 um and y = 8.6 um and 107 um. None stands near the
 north edge's AHB logic, the west column or the channels between the slices,
-so a metal-only change on this release reaches logic there only through
-long wires, and logic in the slices not at all. Release 1.2 changed wiring
-on M1 to M5 and their vias alone: M6 to M9, the pins, the outline, the
-cells and their places and the clock tree (but for the new register's
-leaf) are release 1.1's, as the change's ``frozen`` check shows.
+so a metal-only change on this top reaches logic there only through long
+wires, and logic in the slices not at all.
 
 Verification
 ------------
