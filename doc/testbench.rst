@@ -5,7 +5,7 @@ The testbench ``manama_eq_tb`` drives one instance of ``manama_eq``, named
 ``dut``, through its ports alone and checks every output in every rx and hclk
 cycle. It never reaches inside the design and never writes files. Eight of
 the twelve runs replay the seven vector cases of the reference model, the
-two workload runs two cases each. Three
+two reset_rx runs two cases each. Three
 others generate their own traffic and predict it with a kernel of the bench,
 written from *Manama-EQ specification*, section Samples and kernel. The
 test_mode run replays the workload case and then generates traffic, with the
@@ -164,8 +164,9 @@ the specification (*f* + *P* + 11, or the burst end *e* for an early
 freeze). It requires announcements at every offset from -6 to +1 of a
 normal freeze and from -5 to +1 of an early freeze.
 
-The workload runs go on with the refresh case once the workload case and
-its figures are done. The case starts with an rx reset of its own and
+The reset_rx runs go on with the refresh case once the reset_rx case and
+its checks are done, so that the workload runs' activity, from which the
+power is read, is the workload's alone. The case starts with an rx reset of its own and
 writes its configuration and rows, so the bench only starts its counters
 again, and every line and read is compared as in any vector run. In the
 case a burst of ONU 70 with a 20-word preamble is announced 17 cycles before
@@ -366,9 +367,7 @@ Runs
 run                          what it checks                                    review items
 ===========================  ================================================  ============
 test=workload                sustained 25G workload of five announced          R3, R8, R13
-                             bursts, throughput and latency, then the
-                             refresh case: a same-ONU burst in the first
-                             word after an early freeze
+                             bursts, throughput and latency
 test=workload +rate=12g5     the same at 12.5G                                 R3, R8, R13
 test=training                400-word preamble on a two-tap channel, the       R1, S2
                              error trend and the trained row, small steps
@@ -383,7 +382,9 @@ test=pipeline                slicer floor and saturation, a 16-word            R
                              preamble burst and an exact 40-cycle gap,
                              accumulator limits
 test=reset_rx                rx resets in payload, preamble and before         R3
-                             traffic, an access after each
+                             traffic, an access after each, then the
+                             refresh case: a same-ONU burst in the first
+                             word after an early freeze
 test=reset_rx +rate=12g5     the same at 12.5G, with RATE kept                 R3, R4
 test=reset_h                 hresetn at offsets 0 to 3 after a                 R5, S6
                              configuration write and a row commit, writes
@@ -510,12 +511,14 @@ vectors, which had no announcement near a freeze.
 
 The refresh case and the back-to-back chains were shown to fail on the top's
 RTL with the two faults below, and to pass once the RTL was mended. The
-other runs passed in both.
+other runs passed in both. The refresh case then ran in the workload runs,
+and after its move to the reset_rx runs it failed again on the unmended RTL
+at both rates, at the same stream cycle of the case.
 
 ======================================================  =================================
 fault                                                   result
 ======================================================  =================================
-a new announcement in the write-back cycle drops the    workload at both rates: all 20
+a new announcement in the write-back cycle drops the    refresh case at both rates: all 20
 same-ONU refresh, also when that cycle is a first word  words of both second bursts wrong
 that takes the pending announcement                     from stream cycles 752 and 1183,
                                                         and word 0 of row 70 read back
@@ -588,13 +591,15 @@ ports.
 =========================  ====================================================
 run                        probe counts
 =========================  ====================================================
-test=workload, both rates  2 refreshes, both in the cycle of a first word
 test=reset_h               728 rx resets and 23 ``hresetn`` pulses at 25G, 20
                            handshakes cut, 7 accesses started behind one,
                            4,731 rx requests
 test=reset_h +rate=12g5    the same resets at 12.5G, 20 handshakes cut, 15
                            accesses started behind one, 4,638 rx requests
-test=reset_rx, both rates  4 rx resets at each rate
+test=reset_rx, both rates  4 rx resets at each rate in the reset_rx case;
+                           in the refresh case, counted when it ran in the
+                           workload runs, 2 refreshes, both in the cycle of
+                           a first word
 test=rate_switch           4 leg changes and a power-up reset at 12.5G
 test=sequence              13 refreshes, with the shadow read queued, granted,
                            in flight and returning twice each, done 5 times

@@ -1298,7 +1298,6 @@ module manama_eq_tb;
         if (!test_clocking) begin
           $display("FIGURE symbols_per_cycle_%s %0.3f", pick(slow_rate, "12g5", "25g"), symbols);
           $display("FIGURE latency_cycles %0d", latency_max);
-          run_refresh_case();
         end
       end
       "training": begin
@@ -1351,6 +1350,7 @@ module manama_eq_tb;
                $sformatf("%0d TRAIN_CFG reads kept the applied value, %0d refused first while STATUS[8] was set",
                          after_reset_accesses, after_reset_refused),
                after_reset_accesses > 0);
+        if (!test_clocking) run_refresh_case();
       end
       default: ;
     endcase
