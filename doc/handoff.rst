@@ -126,9 +126,9 @@ meets the rx clocks only through two-flop synchronizers and handshakes.
 
 The Liberty gives the insertion delay of each clock pin as clock tree path
 arcs, to which the chip balances its tree. The mean arrival at the top's own
-rx registers, from an ideal edge at the pin, is 353.7 ps at SS, 283.2 ps at
-TT and 246.6 ps at FF (abstract stage on the routed database of run
-``top_repair``, ``manama_eq_CORNER_latency.txt``).
+rx registers, from an ideal edge at the pin, is 337.3 ps at SS, 271.7 ps at
+TT and 237.6 ps at FF (abstract stage on the routed database of run
+``top_rx_mends``, ``manama_eq_CORNER_latency.txt``).
 
 Port budgets
 ------------
@@ -403,29 +403,27 @@ exited with 1. With the library inside the copy renamed to
 Sign-off figures
 ----------------
 
-The figures in this section and the next are those of the release 1.1
-build (``make signoff`` on a clean clone of commit 9bcf6e2, record
-``release_1_1``) and of its whole sign-off runs. Its slice equals release
-1.0's (runs ``slice_release``, ``release_1_0``) to the last digit of its
-sign-off figures.
+The figures in this section and the next are those of the build of run
+``top_rx_mends`` (``make signoff`` at commit 90fdc34, on a build made from
+an empty folder) and of its sign-off runs. Its slice equals release 1.1's
+and 1.0's (runs ``slice_release``, ``release_1_1``) to the last digit of
+its sign-off figures.
 
-The slice's run ended ``SIGNOFF PASS`` with 27 checks passed, and a second
-run with ``--release`` on the same build with 28. ``signoff run`` on the
-routed top ended ``SIGNOFF PASS`` with 29 checks passed, and with
-``--release`` with 30 (slack, clocks,
-electrical, DRC, LVS, routing, IR drop, power, constraints, equivalence,
-gate-level simulation, crossings, SDC, mutants, coverage, the lock and the
-slice's verdict among them).
+The slice's run ended ``SIGNOFF PASS`` with 27 checks passed.
+``signoff run`` on the routed top ended ``SIGNOFF PASS`` with 29 checks
+passed (slack, clocks, electrical, DRC, LVS, routing, IR drop, power,
+constraints, equivalence, gate-level simulation, crossings, SDC, mutants,
+coverage, the lock and the slice's verdict among them).
 
 =================================  ===========  ===========  ===========
 figure                             SS           TT           FF
 =================================  ===========  ===========  ===========
-setup slack, ``func_25g``          +22.0 ps     +276.0 ps    +327.1 ps
-setup slack, ``func_12g5``         +194.2 ps    +340.2 ps    +359.0 ps
-setup slack, ``shift``             +28.6 ps     +70.9 ps     +94.6 ps
-hold slack, functional modes       +32.7 ps     +17.2 ps     +4.2 ps
-hold slack, ``shift``              +32.7 ps     +17.2 ps     +2.2 ps
-port skew, ``rx_fast``             22.0 ps      20.4 ps      19.7 ps
+setup slack, ``func_25g``          +91.0 ps     +277.1 ps    +325.6 ps
+setup slack, ``func_12g5``         +176.0 ps    +332.4 ps    +354.8 ps
+setup slack, ``shift``             +14.3 ps     +60.2 ps     +86.0 ps
+hold slack, functional modes       +33.1 ps     +17.7 ps     +4.9 ps
+hold slack, ``shift``              +33.1 ps     +17.7 ps     +2.2 ps
+port skew, ``rx_fast``             29.5 ps      28.3 ps      28.1 ps
 =================================  ===========  ===========  ===========
 
 ==================================  =========================================
@@ -434,27 +432,27 @@ figure                              value
 static IR drop                      1.38% (9.7 mV), limit 1.5%, at slice 0
 power at TT                         63.5 mW with the four slices at their
                                     own run's power (10.84 mW each)
-worst slew, SS                      308.1 ps (limit 320 ps)
-clock-pin slew, TT                  26.8 ps (limit 60 ps)
+worst slew, SS                      288.0 ps (limit 320 ps)
+clock-pin slew, TT                  35.7 ps (limit 60 ps)
 rate switch                         at most 4.0 ``rx_slow`` cycles, shortest
-                                    phase 467 ps at SS and 477 ps at FF
+                                    phase 466 ps at SS and 477 ps at FF
 scan shift                          8 chains of 2,007 or 2,008 flops through
                                     13 lockup latches, no wrong bit
-insertion delay, pin to flop        439.7 ps at SS (limit 600 ps); inside
+insertion delay, pin to flop        417.3 ps at SS (limit 600 ps); inside
                                     the slice 332.6 ps (limit 350 ps)
-hold buffers                        1,400 at the top, 1,092 in each slice
+hold buffers                        1,374 at the top, 1,092 in each slice
 ==================================  =========================================
 
-Release 1.1 changed the top's scan chain order (the chains are stitched in
-the clock tree's order after the tree; each keeps its length and lockup
-latches, so the tester's patterns must be generated from this netlist) and
-its SRAMs' clock, which now comes from higher up the tree and reaches them
-earlier. Its pins, outline, grid and constraints are release 1.0's.
+The top was laid out again for two mends of its rx logic after release
+1.1. Its pins, outline, grid, floorplan and constraints are release 1.1's,
+and its scan chains keep their lengths and lockup latches, but the cells,
+their places, the clock tree and the chain order are new, so the tester's
+patterns must be generated from this netlist.
 
 The slice's clock mux gates take the clock pins' own nets, so a slice
 register is clocked about 30 ps sooner after the slice's pin than in the
-earlier build; the port budgets of the slice's constraints count from the
-mean arrival of its registers and did not change.
+release 1.0 build; the port budgets of the slice's constraints count from
+the mean arrival of its registers and did not change.
 
 Known limitations
 -----------------
@@ -462,13 +460,13 @@ Known limitations
 Both levels are signed off. ``signoff/pending`` holds no open row; the
 open items stand with their figures in the README.
 
-* Hold at FF has +2.2 ps at the top (in ``shift``, an ADC input; +4.2 ps
-  in the functional modes) and +1.0 ps in the slice. The top's setup at SS
-  in ``func_25g`` is +22.0 ps, and its worst slew at SS 308.1 ps of its
-  320 ps.
-* The top holds 1,400 hold buffers; 658 of them stand on the ADC and MAC
-  inputs, whose hold budget counts from the mean clock arrival of all
-  registers.
+* Hold at FF has +2.2 ps at the top (in ``shift``, an ADC input; +4.9 ps
+  in the functional modes) and +1.0 ps in the slice. The top's least setup
+  slack is +14.3 ps at SS, at the shift mux's clock-gating check.
+* The top holds 1,374 hold buffers. Many stand on the ADC and MAC inputs,
+  whose hold budget counts from the mean clock arrival of all registers
+  (658 of release 1.1's 1,400, run ``top_hold_sources``; this build's were
+  not classified).
 * The Liberty carries no scan arcs, so the chip times shift by the budgets
   above.
 * The SRAMs are ``fakeram_256x128`` abstracts with a typical timing view

@@ -20,19 +20,19 @@ manama_eq,bench_latency_cycles,10
 manama_eq,bench_symbols_per_cycle_12g5,24
 manama_eq,bench_symbols_per_cycle_25g,24
 manama_eq,bench_training_loop_cycles,4
-manama_eq,cell_area_um2,2351.58
+manama_eq,cell_area_um2,2343.53
 manama_eq,core_area_um2,56812.9
 manama_eq,die_area_um2,57868.2
 manama_eq,excepted_endpoints,6566
 manama_eq,exceptions,38
-manama_eq,hold_slack_ns,0.002227
+manama_eq,hold_slack_ns,0.002208
 manama_eq,max_delays_ns,21.3935
 manama_eq,period_ns,0.9645
-manama_eq,power_mw,63.4972
-manama_eq,setup_slack_ns,0.021993
-manama_eq,synth_cells,13843
+manama_eq,power_mw,63.5424
+manama_eq,setup_slack_ns,0.014252
+manama_eq,synth_cells,13807
 manama_eq,timed_endpoints,20954
-manama_eq,wire_length_um,168806
+manama_eq,wire_length_um,167562
 manama_eq_hold,bench_latency_cycles,10
 manama_eq_hold,bench_symbols_per_cycle_12g5,24
 manama_eq_hold,bench_symbols_per_cycle_25g,24

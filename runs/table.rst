@@ -63,6 +63,10 @@ slice, release 1.1, one command            final         +6.9      0         +30
 top, release 1.1, one command              clock         +13.8     0         +31.6      -         not run    -               798
 top, release 1.1, one command              groute_hold   +2.8      0         +33.4      0         not run    -               1,271
 top, release 1.1, one command              final         +22.0     0         +32.7      0         0          2,468           1,400
+slice, rx mends build, empty folder        final         +6.9      0         +30.7      0         0          6,963           1,092
+top, rx mends, laid out again              clock         +23.1     0         +31.2      -         not run    -               897
+top, rx mends, laid out again              groute_hold   +68.1     0         +33.7      0         not run    -               1,323
+top, rx mends, after the ECO               final         +91.0     0         +33.1      0         0          2,460           1,374
 =========================================  ============  ========  ========  =========  ========  =========  ==============  ============
 
 The records of the runs that decided something are the synthesis sweep, the
@@ -73,8 +77,9 @@ repair pass (``slice_repair``, ``top_repair``), and the final build of
 each level (``slice_final``, ``top_final``) with its release runs
 (``release_runs``), the release build (``slice_release``, ``top_release``,
 ``release_1_0``), and the recovery of the top's hold buffers
-(``top_hold_sources``, ``top_hold_recovery``) and release 1.1
-(``release_1_1``). The last column counts the
+(``top_hold_sources``, ``top_hold_recovery``), release 1.1
+(``release_1_1``) and the top laid out again with the rx mends
+(``top_rx_mends``). The last column counts the
 level's hold buffers at the end of the row's stage, from the stages' logs;
 a dash where the run's record did not count them. The top's
 routed row is the flow's own report on the extracted routes; the
