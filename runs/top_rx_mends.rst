@@ -49,6 +49,7 @@ building nothing again:
    SIGNOFF PASS manama_eq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    make own-checks: 8 passed, 0 missed
    make check-handoff (after it): 0 misses
+   make analyses (after it): 5 passed, 0 failed
 
 The top's ``record`` item is not applicable because its figures changed
 (``runs/signoff.csv``: setup 0.014252 ns, hold 0.002208 ns, cell area
@@ -172,7 +173,10 @@ Not done
 * The top's flow was not run twice, so its repeatability on this machine
   was not measured in this run; the slice's build came out as release
   1.1's.
-* No ``--release`` run was made on this build.
+* No ``--release`` run was made on this build, and no clean clone of
+  commit 90fdc34 was built. The analysis records in ``runs/`` still give
+  release 1.1's figures; ``make analyses`` passed on this build, but its
+  figures were not copied into them.
 * The hold change's patch was applied to a copy of commit 209a164 (the
   mended RTL and the bench with the refresh case still in the workload
   runs; ``eco/eco.py hold --copy-only``). Its model tests passed (49), and

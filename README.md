@@ -24,8 +24,8 @@ settings, floorplan and constraints (record `top_rx_mends`), and the
 slice's build and views are release 1.1's, its sign-off figures equal to
 the last digit. Both levels are **signed off** on that build: `make
 signoff` at commit 90fdc34 gave `SIGNOFF PASS` for the slice (27
-checks) and the top (29 checks), the own checks passed 8 of 8 and `make
-check-handoff` found 0 misses.
+checks) and the top (29 checks), the own checks passed 8 of 8, `make
+check-handoff` found 0 misses and `make analyses` passed 5 of 5.
 That build was made in the development folder, stage by stage, from the
 committed files; no clean clone of this commit was built, and no
 `--release` run was made on it.
